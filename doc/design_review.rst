@@ -35,7 +35,7 @@ First review
      - not yet run
    * - DR-2
      - high
-     - A board host resets the scan chain (five ``tck`` with ``tms`` high, or ``trst_n``) to read IDCODE while the block
+     - A board host resets its TAP chain (five ``tck`` with ``tms`` high, or ``trst_n``) to read IDCODE while the block
        renders. The memories were cleared on Test-Logic-Reset, so the reflections dropped out for up to 21.3 ms. IEEE
        1149.1 keeps system logic untouched by Test-Logic-Reset, BYPASS and IDCODE.
      - The end of a BIST run clears the memories only if a March has started since the last clearing.
