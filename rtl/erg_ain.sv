@@ -96,7 +96,8 @@ module erg_ain
   assign staged = buffer_staged[take_select];
 
   // FRAME BUFFERS
-  // Entries reset to zero and are cleared when their frame is taken, so a missing index gives 0.
+  // Entries reset to zero and are cleared when their frame is taken, so a missing index gives 0. The gates are open
+  // during reset, so the reset is also applied on clock edges.
   logic [SAMPLE_W-1:0] entry [2][SOURCES];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -109,7 +110,7 @@ module erg_ain
 
       erg_clock_gate u_gate (
         .clk(clk),
-        .enable(write || clear[b]),
+        .enable(write || clear[b] || !rst_n),
         .test_enable(scan_en),
         .gated_clk(gated_clk)
       );

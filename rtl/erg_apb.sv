@@ -104,7 +104,9 @@ module erg_apb
   assign commit_now = write_ok && hit_commit && pwdata[0];
 
   // STAGED REGISTERS
-  // Each register has a clock gate of its own, which saves the hold multiplexers as well as power.
+  // Each register has a clock gate of its own, which saves the hold multiplexers as well as power. Every gate of a
+  // register with a reset value is also open during reset, so the reset is applied on clock edges too and does not
+  // rely on an edge of the reset itself.
   logic [COORD_W-1:0] coord [GEOM_COORDS];
   logic [BETA_W-1:0] beta [WALLS];
   logic [DAMP_W-1:0] damp [WALLS];
@@ -116,7 +118,7 @@ module erg_apb
 
     erg_clock_gate u_gate (
       .clk(pclk),
-      .enable(write_ok && hit_coord[c]),
+      .enable((write_ok && hit_coord[c]) || !presetn),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
@@ -139,7 +141,7 @@ module erg_apb
 
     erg_clock_gate u_gate (
       .clk(pclk),
-      .enable(write_ok && hit_wall[w]),
+      .enable((write_ok && hit_wall[w]) || !presetn),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
@@ -190,7 +192,7 @@ module erg_apb
 
   erg_clock_gate u_commit_gate (
     .clk(pclk),
-    .enable(commit_now),
+    .enable(commit_now || !presetn),
     .test_enable(scan_en),
     .gated_clk(commit_clk)
   );

@@ -18,6 +18,8 @@ module erg_fetch
 
   // four cycles cover the synchronizer and a late metastable resolution of fetch_ack
   localparam int CHECK_CYCLES = 4;
+  // longer than the skew between the two synchronizers, shorter than the shortest presetn
+  localparam int WITHDRAW_CYCLES = 3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -45,20 +47,30 @@ module erg_fetch
   );
 
   // HANDSHAKE
+  // A request raised for a commit is withdrawn when the pending flag falls without fetch_ack, which only presetn does.
+  // The APB side would otherwise serve it after its reset with the reset bank, and a fetch that presetn interrupts is
+  // not to be retried.
   fetch_state_t state;
   logic boot;
+  logic for_commit;
+  logic [1:0] withdraw_count;
+  logic withdraw;
   logic ack_lost;
   logic [1:0] check_count;
   logic capture;
   logic accept;
 
   assign capture = (state == REQUEST) && ack_sync;
+  assign withdraw = (state == REQUEST) && for_commit && !ack_sync && !pending_sync
+                 && (withdraw_count == 2'(WITHDRAW_CYCLES - 1));
   assign accept = (state == CHECK) && (check_count == 2'(CHECK_CYCLES - 1)) && ack_sync && !ack_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       boot <= 1'b1;
+      for_commit <= 1'b0;
+      withdraw_count <= '0;
       fetch_req <= 1'b0;
       ack_lost <= 1'b0;
       check_count <= '0;
@@ -71,14 +83,24 @@ module erg_fetch
           if ((pending_sync || boot) && !ack_sync) begin
             fetch_req <= 1'b1;
             boot <= 1'b0;
+            for_commit <= !boot;
+            withdraw_count <= '0;
             state <= REQUEST;
           end
         end
         REQUEST: begin
           ack_lost <= 1'b0;
           check_count <= '0;
+          if (!ack_sync && !pending_sync) begin
+            withdraw_count <= withdraw_count + 2'd1;
+          end else begin
+            withdraw_count <= '0;
+          end
           if (ack_sync) begin
             state <= CHECK;
+          end else if (withdraw) begin
+            fetch_req <= 1'b0;
+            state <= RELEASE;
           end
         end
         CHECK: begin
@@ -105,6 +127,7 @@ module erg_fetch
   end
 
   // CANDIDATE AND FETCHED COPY
+  // The gate of the fetched copy is open during reset, so its reset values are also loaded on clock edges.
   // The bank crosses here without synchronizers: it is frozen from before fetch_ack rises until after the core lowers
   // fetch_req, and a capture that a presetn may have spoiled is dropped by the check.
   logic candidate_clk;
@@ -124,7 +147,7 @@ module erg_fetch
 
   erg_clock_gate u_geometry_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accept || !rst_n),
     .test_enable(scan_en),
     .gated_clk(geometry_clk)
   );
