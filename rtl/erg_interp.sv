@@ -1,0 +1,103 @@
+// Third-order Lagrange interpolator in Farrow form, nine cycles deep.
+module erg_interp (
+  input  logic               clk,
+  input  logic signed [15:0] y2,
+  input  logic signed [15:0] y1,
+  input  logic signed [15:0] y0,
+  input  logic signed [15:0] ym1,
+  input  logic        [6:0]  frac,
+  output logic signed [18:0] sample
+);
+
+  localparam logic [13:0] SIXTH = 14'd10923;  // 65536 / 6
+
+  // COEFFICIENT TERMS
+  logic signed [17:0] neg_e1_q;  // -(2*ym1 + y2)
+  logic signed [16:0] e3_q;      // y2 - ym1
+  logic signed [16:0] m_q;       // y1 - (y0 >>> 1)
+  logic signed [15:0] g3_q;      // (y0 - y1) >>> 1
+  logic signed [17:0] c2_q;
+
+  always_ff @(posedge clk) begin
+    neg_e1_q <= -(18'(ym1) <<< 1) - 18'(y2);
+    e3_q <= 17'(y2) - 17'(ym1);
+    m_q <= 17'(y1) - 17'(y0 >>> 1);
+    g3_q <= 16'((17'(y0) - 17'(y1)) >>> 1);
+    c2_q <= 18'((17'(ym1) + 17'(y1)) >>> 1) - 18'(y0);
+  end
+
+  // c1 = m - floor(e1 * SIXTH / 2^16), taken as a ceiling of the negated product
+  logic signed [17:0] c1;
+  logic signed [16:0] c3;
+
+  erg_mul #(
+    .A_W(18), .B_W(14), .LOW_W(7), .ADD_USED(1'b1), .ADD_W(17), .ADD_SHIFT(16), .ROUND(32'h0000_FFFF),
+    .P_W(34), .SHIFT(16)
+  ) u_c1 (
+    .clk,
+    .a(neg_e1_q),
+    .b(SIXTH),
+    .addend(m_q),
+    .p(c1)
+  );
+
+  erg_mul #(
+    .A_W(17), .B_W(14), .LOW_W(7), .ADD_USED(1'b1), .ADD_W(16), .ADD_SHIFT(16), .P_W(33), .SHIFT(16)
+  ) u_c3 (
+    .clk,
+    .a(e3_q),
+    .b(SIXTH),
+    .addend(g3_q),
+    .p(c3)
+  );
+
+  // ALIGNMENT
+  logic signed [17:0] c2_d;
+  logic signed [17:0] c1_d;
+  logic signed [15:0] y0_d;
+  logic [6:0] frac_3;
+  logic [6:0] frac_5;
+  logic [6:0] frac_7;
+
+  erg_delay #(.W(18), .N(2)) u_c2_delay (.clk, .d(c2_q), .q(c2_d));
+  erg_delay #(.W(18), .N(2)) u_c1_delay (.clk, .d(c1), .q(c1_d));
+  erg_delay #(.W(16), .N(7)) u_y0_delay (.clk, .d(y0), .q(y0_d));
+  erg_delay #(.W(7), .N(3)) u_frac_delay_3 (.clk, .d(frac), .q(frac_3));
+  erg_delay #(.W(7), .N(2)) u_frac_delay_5 (.clk, .d(frac_3), .q(frac_5));
+  erg_delay #(.W(7), .N(2)) u_frac_delay_7 (.clk, .d(frac_5), .q(frac_7));
+
+  // HORNER STEPS
+  logic signed [17:0] v3_c2;
+  logic signed [18:0] v2_c1;
+
+  erg_mul #(
+    .A_W(17), .B_W(7), .LOW_W(4), .ADD_USED(1'b1), .ADD_W(18), .ADD_SHIFT(7), .P_W(25), .SHIFT(7)
+  ) u_v3 (
+    .clk,
+    .a(c3),
+    .b(frac_3),
+    .addend(c2_d),
+    .p(v3_c2)
+  );
+
+  erg_mul #(
+    .A_W(18), .B_W(7), .LOW_W(4), .ADD_USED(1'b1), .ADD_W(18), .ADD_SHIFT(7), .P_W(26), .SHIFT(7)
+  ) u_v2 (
+    .clk,
+    .a(v3_c2),
+    .b(frac_5),
+    .addend(c1_d),
+    .p(v2_c1)
+  );
+
+  erg_mul #(
+    .A_W(19), .B_W(7), .LOW_W(4), .ADD_USED(1'b1), .ADD_W(16), .ADD_SHIFT(7), .P_W(26), .SHIFT(7)
+  ) u_v1 (
+    .clk,
+    .a(v2_c1),
+    .b(frac_7),
+    .addend(y0_d),
+    .p(sample)
+  );
+
+endmodule
