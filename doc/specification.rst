@@ -335,7 +335,10 @@ It reads the hold banks, feed by feed, only when its own 16-entry output bank is
     total = sum of the four partitions' feed_sum         (34 bits)
     out   = sat24((total * 64) >>> mix_shift)
 
-``mix_shift`` (0 to 15, reset 4) comes from the fetched geometry. The bank then streams feeds 0 to 15 on ``fout_*``. A
+``mix_shift`` (0 to 15, reset 4) comes from the fetched geometry; the mixer samples it when it starts to read a frame's hold
+banks, so a new value applies from a frame boundary. The mixer reads the hold banks once for each ``frame_start``, after
+``frame_done`` has risen again, so a clearing never produces an output frame. Every accepted input frame gives exactly one
+output frame of 16 feeds, unless ``rst_n`` intervenes. The bank then streams feeds 0 to 15 on ``fout_*``. A
 feed once offered stays on ``fout_data`` and ``fout_index`` with ``fout_valid`` high until ``fout_ready`` takes it. A
 long stall on ``fout_ready`` holds back the reading of the next hold banks, then ``frame_start``, then ``ain_ready``. No frame
 is dropped, reordered or mixed with another.
@@ -367,8 +370,14 @@ ends. The fetch is a four-phase handshake:
    has reset the bank during the fetch;
 4. the core lowers ``fetch_req``; the APB side lowers ``fetch_ack`` and unfreezes the bank.
 
-A fetch that ``presetn`` interrupts is not retried, since ``presetn`` also clears the commit that caused it. The fetched copy
-resets with ``rst_n`` to the same values as the committed bank.
+A fetch that ``presetn`` interrupts is not retried and does not count as a completed fetch, since ``presetn`` also clears the
+commit that caused it. The fetch after ``rst_n`` is the exception: it is retried until one is accepted, because the core
+can see a ``fetch_ack`` left high from before its reset and discard its first candidate. The fetched copy resets with
+``rst_n`` to the same values as the committed bank. The block renders only once the APB domain is out of reset, since the
+first ``frame_start`` after ``rst_n`` waits for that fetch.
+
+No commit is lost. A COMMIT write in the ``pclk`` cycle in which the bank would freeze completes first, and the freeze and
+the fetch follow, so the fetch takes the new bank. A COMMIT write of 0 is never held. A read of COMMIT returns 0.
 
 
 Image-source unit
@@ -386,7 +395,7 @@ A pass starts at a ``frame_start`` at which the previous pass has ended and
 * a fetch or a clearing has completed since the previous pass started, and
 * at least 18 ``frame_start`` pulses have been issued since the previous pass started, a rule that a clearing waives.
 
-Its first batch is computed in that frame. A pass ends when the last update of its last batch has been sent. Since a pair
+Its first batch is computed in that frame. A fetch accepted in the cycle in which a pass starts counts for the next pass. A pass ends when the last update of its last batch has been sent. Since a pair
 is updated once in 24 frames and a crossfade lasts 16, no pair receives an update while it is fading. A clearing (after
 ``rst_n`` or after BIST) abandons the running pass, and the next pass starts at the first ``frame_start`` after the clearing.
 The unit pauses while a BIST run is pending or active.
@@ -438,7 +447,7 @@ positive y axis.
 APB registers
 -------------
 
-APB3 with 12-bit word addresses (``paddr[1:0]`` must be 0). Every access completes in its access phase with ``pready`` high,
+APB3 with 12-bit byte addresses, of which ``paddr[1:0]`` must be 0. Every access completes in its access phase with ``pready`` high,
 except a COMMIT write during a fetch, which waits. ``pslverr`` is raised for an unmapped or misaligned address and for a
 write to a read-only register; such a write changes nothing, and such a read returns 0. Staged registers read back their
 staged value, not the committed one. Unused bits read 0 and ignore writes.
@@ -499,8 +508,17 @@ While the level is high the core
    operation per cycle: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), 5,120 operations;
 3. raises its done level with ``pass`` and the 16 fail bits, which stay static while the level stays high.
 
-The TAP sets ``done`` (and copies ``pass`` and the fail bits) only when it sees the core's done level high after having seen it
-low since MBIST_RUN was loaded, so a status scan can never return an earlier run's result.
+``pass`` is 1 when no fail bit is set. The core's done level falls as soon as the core sees the run level low, and a March
+that the falling level interrupts raises no done. The TAP sets ``done`` (and copies ``pass`` and the fail bits) only when
+it sees the core's done level high after having seen it low since MBIST_RUN was loaded, so a status scan can never return an
+earlier run's result. Loading MBIST_RUN while it is already the current instruction restarts the run: the TAP lowers the
+run level for one TCK cycle, which the core sees, so the running or finished run ends (with its clearing) and a new one
+starts, and only the new run sets ``done``. Test-Logic-Reset entered through TMS selects IDCODE and lowers the run level but
+keeps the status register; only ``trst_n`` clears it.
+
+While the run level is high the mixer reads no hold banks, and after the offered feed has been taken ``fout_valid`` stays
+low. The clearing leaves the hold banks and the mixer's bank alone, so the frames that were staged or rendered before the run
+are still delivered after it, in order.
 
 If ``rst_n`` pulses while the level is high, the March restarts from its first element once the clearing after reset ends.
 When the level falls, BIST stops, ``bist_mode`` falls and, only if a March has started since the last clearing, the memories
