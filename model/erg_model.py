@@ -145,13 +145,16 @@ def pan_products(yg, pan):
 
 
 def delay_taps(samples, write_index, delay):
-    whole = delay >> 7
-    start = (write_index - whole - 2) % DELAY_SAMPLES
-    y2 = samples[start]
-    y1 = samples[(start + 1) % DELAY_SAMPLES]
-    y0 = samples[(start + 2) % DELAY_SAMPLES]
-    ym1 = samples[(start + 3) % DELAY_SAMPLES]
-    return ym1, y0, y1, y2
+    start = (write_index - (delay >> 7) - 2) % DELAY_SAMPLES
+    first = start >> 2
+    second = (first + 1) % (DELAY_SAMPLES // 4)
+    lanes = samples[4 * first:4 * first + 4] + samples[4 * second:4 * second + 4]
+    offset = start & 3
+    return lanes[offset + 3], lanes[offset + 2], lanes[offset + 1], lanes[offset]
+
+
+def mix_output(total, mix_shift):
+    return sat((total * 64) >> mix_shift, 24)
 
 
 def pair_fading(word_a, word_b):
@@ -286,7 +289,6 @@ def register_field(address):
 class Engine:
     def __init__(self):
         self.write_index = DELAY_SAMPLES - 1
-        self.queue = []
         self.clear()
 
     def clear(self):
@@ -527,9 +529,8 @@ class Block:
 
         words = []
         for feed in range(FEEDS):
-            scaled = (totals[feed] * 64) >> self.fetched.mix_shift
-            out = sat(scaled, 24)
-            if out != scaled:
+            out = mix_output(totals[feed], self.fetched.mix_shift)
+            if abs(out) >= (1 << 23) - 1:
                 self.saturations += 1
             words.append((feed << 24) | (out & 0xFFFFFF))
         self.outputs += words
