@@ -295,7 +295,7 @@ module erg_part
       bist_fail <= '0;
     end else begin
       frame_done <= !(frame_active || start_q || clear_start || clearing);
-      upd_ready <= (&queue_roomy) && !clearing && !clear_start;
+      upd_ready <= &queue_roomy;
       bist_fail <= fail_bits;
     end
   end
