@@ -84,18 +84,23 @@ module erg_feed_acc
   end
 
   // HOLD BANK
+  // A clearing leaves the bank alone, so sums rendered before a BIST run are still read after it.
   logic hold_clk;
   logic [FEEDS-1:0][FEED_SUM_W-1:0] hold;
 
   erg_clock_gate u_hold_gate (
     .clk,
-    .enable(flush || clear),
+    .enable(flush),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
-    hold <= clear ? '0 : acc;
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= acc;
+    end
   end
 
   always_ff @(posedge clk) begin
