@@ -1,0 +1,88 @@
+{
+  "top": "erg_part",
+  "files": [
+    "rtl/erg_pkg.sv",
+    "rtl/erg_bist_collar.sv",
+    "rtl/erg_clock_gate.sv",
+    "rtl/erg_delay.sv",
+    "rtl/erg_engine.sv",
+    "rtl/erg_fade.sv",
+    "rtl/erg_feed_acc.sv",
+    "rtl/erg_interp.sv",
+    "rtl/erg_mul.sv",
+    "rtl/erg_pan.sv",
+    "rtl/erg_part.sv",
+    "rtl/erg_reset_sync.sv",
+    "rtl/erg_sram.sv",
+    "rtl/erg_upd_queue.sv",
+    "rtl/erg_wall.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "erg_tb",
+    "files": [
+      "rtl/erg.sv",
+      "rtl/erg_ain.sv",
+      "rtl/erg_apb.sv",
+      "rtl/erg_atan.sv",
+      "rtl/erg_fetch.sv",
+      "rtl/erg_isqrt.sv",
+      "rtl/erg_isu.sv",
+      "rtl/erg_isu_seq.sv",
+      "rtl/erg_mbist.sv",
+      "rtl/erg_mix.sv",
+      "rtl/erg_recip.sv",
+      "rtl/erg_sync.sv",
+      "rtl/erg_tap.sv",
+      "rtl/erg_upd_sender.sv",
+      "tb/erg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part_nw",
+    "plusargs": [
+      "+test=render",
+      "+test=stall",
+      "+test=apb",
+      "+test=tap",
+      "+test=mbist",
+      "+test=mbist_reset",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/erg_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/erg_part.cfg.tcl",
+    "sdc": [
+      "constraints/func/erg_part.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
