@@ -84,16 +84,25 @@ module erg_tap
   end
 
   // The instruction and the run level change on the falling edge in Update-IR and Test-Logic-Reset, as IEEE 1149.1 asks.
+  // MBIST_RUN loaded over itself drops the level for one TCK period, so the core ends the old run and starts a new one.
+  logic restart;
+
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
       run_level <= 1'b0;
+      restart <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       ir <= IR_IDCODE;
       run_level <= 1'b0;
+      restart <= 1'b0;
     end else if (state == UPDATE_IR) begin
       ir <= ir_shift;
-      run_level <= (ir_shift == IR_MBIST_RUN);
+      run_level <= (ir_shift == IR_MBIST_RUN) && !run_level;
+      restart <= (ir_shift == IR_MBIST_RUN) && run_level;
+    end else if (restart) begin
+      run_level <= 1'b1;
+      restart <= 1'b0;
     end
   end
 
