@@ -5,6 +5,9 @@ create_clock -name pclk -period 20.0 -waveform {0.0 10.0} [get_ports pclk]
 create_clock -name tck -period 20.0 -waveform {0.0 10.0} [get_ports tck]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The flow sources this file again after clock tree synthesis with ::clock_tree_built set to 1, so that
+# clocks are propagated and the port budgets below count from the tree's mean arrival.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -64,8 +67,9 @@ set_output_delay {*}$tck_outside -max 5.0 $tap_outputs
 set_output_delay {*}$tck_outside -min 0.0 $tap_outputs
 
 # RESETS
-# With the synchronizers bypassed each reset pin clears its registers directly. The tester changes a reset
-# only while the clocks are stopped, so each reset gets a bound of one core cycle and no removal check.
+# With the synchronizers bypassed each reset pin clears its registers directly, across the whole die and on
+# into the partitions, which take 8 ns more from their pins. The tester changes a reset only while the clocks
+# are stopped, so each reset gets a bound of half the test cycle and no removal check.
 set reset_inputs [get_ports {rst_n presetn trst_n}]
-set_max_delay -ignore_clock_latency -from $reset_inputs 8.0
+set_max_delay -ignore_clock_latency -from $reset_inputs 10.0
 set_false_path -hold -from $reset_inputs

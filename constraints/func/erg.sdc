@@ -4,6 +4,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The flow sources this file again after clock tree synthesis with ::clock_tree_built set to 1, so that
+# clocks are propagated and the port budgets below count from the tree's mean arrival.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
