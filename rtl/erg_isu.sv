@@ -27,7 +27,7 @@ module erg_isu
   localparam int CLOSE_W = 16;                   // offsets that can give a path
   localparam int SUM_W = 2 * CLOSE_W + 2;
   localparam int ROOT_W = 18;
-  localparam int PRODUCT_W = 26;
+  localparam int PRODUCT_W = GAIN_W + 8;
   localparam int LEVEL_W = 9;                    // reflection product, 256 = 1.0
   localparam int POLE_SUM_W = 10;
 
@@ -62,6 +62,8 @@ module erg_isu
   logic [PAIR_W-1:0] image_pair;
   logic [SOURCE_W-1:0] image_source;
   logic [PATH_W-1:0] result_path;
+  logic [PAIR_W-1:0] carry_pair;
+  logic [SOURCE_W-1:0] carry_source;
 
   // SEQUENCER
   erg_isu_seq #(
@@ -122,6 +124,9 @@ module erg_isu
   // One axis every four cycles: image coordinate minus listener, then its magnitude.
   logic [1:0] axis;
   logic signed [3:0] index;
+  logic [COORD_W-1:0] room_size;
+  logic [COORD_W-1:0] listener_place;
+  logic [COORD_W-1:0] source_place;
   logic signed [2:0] half;
   logic [OFFSET_W-1:0] room_twice;
   logic [OFFSET_W-1:0] room_term;
@@ -137,9 +142,24 @@ module erg_isu
 
   always_comb begin
     case (axis)
-      2'd1: index = image_j;
-      2'd2: index = image_l;
-      default: index = image_i;
+      2'd1: begin
+        index = image_j;
+        room_size = room[1];
+        listener_place = listener[1];
+        source_place = source[image_source][1];
+      end
+      2'd2: begin
+        index = image_l;
+        room_size = room[2];
+        listener_place = listener[2];
+        source_place = source[image_source][2];
+      end
+      default: begin
+        index = image_i;
+        room_size = room[0];
+        listener_place = listener[0];
+        source_place = source[image_source][0];
+      end
     endcase
   end
 
@@ -155,7 +175,7 @@ module erg_isu
     endcase
   end
 
-  assign room_twice = {3'b000, room[axis], 1'b0};
+  assign room_twice = {3'b000, room_size, 1'b0};
 
   always_comb begin
     case (half)
@@ -168,8 +188,8 @@ module erg_isu
     endcase
   end
 
-  assign source_term = index[0] ? -{4'h0, source[image_source][axis]} : {4'h0, source[image_source][axis]};
-  assign offset_next = room_term + source_term - {4'h0, listener[axis]};
+  assign source_term = index[0] ? -{4'h0, source_place} : {4'h0, source_place};
+  assign offset_next = room_term + source_term - {4'h0, listener_place};
   assign magnitude = offset[OFFSET_W-1] ? -offset : offset;
 
   always_ff @(posedge clk) begin
@@ -186,32 +206,36 @@ module erg_isu
   end
 
   // SQUARES
-  // S is summed from 4-bit digits of each distance, a partial product per cycle.
+  // Each square is built from its lowest digit up, shifting right, and then added to S.
   logic square_step;
+  logic square_first;
   logic [1:0] digit_index;
-  logic [1:0] partial_index;
   logic [CLOSE_W+3:0] partial;
+  logic [2*CLOSE_W-1:0] square;
   logic [SUM_W-1:0] sum;
   logic far;
 
   always_comb begin
     square_step = 1'b0;
+    square_first = 1'b0;
     digit_index = '0;
     for (int t = 0; t < SQUARE_STEPS; t++) begin
       if (schedule[T_SQUARE+t]) begin
         square_step = 1'b1;
+        square_first = (t % 4 == 0);
         digit_index = 2'(t);
       end
     end
   end
 
+  assign partial = distance * distance[4*digit_index+:4];
+
   always_ff @(posedge clk) begin
     if (run && square_step) begin
-      partial <= distance * distance[4*digit_index+:4];
-      partial_index <= digit_index;
+      square <= (square_first ? '0 : square >> 4) + {partial, 12'd0};
     end
-    if (run && |schedule[T_SQUARE+SQUARE_STEPS:T_SQUARE+1]) begin
-      sum <= (schedule[T_SQUARE+1] ? '0 : sum) + (SUM_W'(partial) << (4 * partial_index));
+    if (run && (schedule[T_SQUARE+4] || schedule[T_SQUARE+8] || schedule[T_SQUARE+12])) begin
+      sum <= (schedule[T_SQUARE+4] ? '0 : sum) + SUM_W'(square);
     end
     if (run && schedule[T_AXIS_X+2]) begin
       far <= far_axis;
@@ -330,9 +354,9 @@ module erg_isu
   // The level times the reciprocal is summed as the quotient digits arrive, one step behind.
   logic [1:0] quotient_digit;
   logic [PRODUCT_W-1:0] product;
+  logic [PRODUCT_W+2:0] product_next;
+  logic product_high;
   logic [GAIN_W-1:0] gain;
-  logic [PAIR_W-1:0] carry_pair;
-  logic [SOURCE_W-1:0] carry_source;
   logic [LEVEL_W-1:0] carry_level;
   logic [POLE_W-1:0] carry_pole;
   logic carry_silent;
@@ -344,7 +368,7 @@ module erg_isu
     .clk(clk),
     .load(run & schedule[T_RECIP]),
     .step(run & |schedule[T_RECIP+RECIP_STEPS:T_RECIP+1]),
-    .divisor(root),
+    .divisor(delay),
     .digit(quotient_digit)
   );
 
@@ -358,11 +382,14 @@ module erg_isu
       delay <= root;
     end
     if (run && |schedule[T_RECIP+RECIP_STEPS+1:T_RECIP+2]) begin
-      product <= (schedule[T_RECIP+2] ? '0 : product << 2) + PRODUCT_W'(quotient_digit * carry_level);
+      product <= product_next[PRODUCT_W-1:0];
+      product_high <= (product_high & ~schedule[T_RECIP+2]) | (|product_next[PRODUCT_W+2:PRODUCT_W]);
     end
   end
 
-  assign gain = (|product[PRODUCT_W-1:GAIN_W+8]) ? '1 : product[GAIN_W+7:8];
+  // Once the product reaches 1024 * 256 the gain saturates, so only its low bits are kept.
+  assign product_next = (schedule[T_RECIP+2] ? '0 : {1'b0, product, 2'b00}) + (PRODUCT_W+3)'(quotient_digit * carry_level);
+  assign gain = product_high ? '1 : product[PRODUCT_W-1:8];
   assign result_path = carry_silent ? SILENT_PATH : {delay, gain, carry_pole, pan};
 
 endmodule

@@ -5,7 +5,7 @@ module erg_recip #(
   input  logic                 clk,
   input  logic                 load,
   input  logic                 step,
-  input  logic [DIVISOR_W-1:0] divisor,   // at least 65
+  input  logic [DIVISOR_W-1:0] divisor,   // at least 65, held from the load to the last step
   output logic [1:0]           digit      // quotient bits, most significant first
 );
 
@@ -16,7 +16,6 @@ module erg_recip #(
   // the numerator bits above the quotient, already divided out
   localparam logic [DIVISOR_W-1:0] REMAINDER_START = DIVISOR_W'(1 << (NUMERATOR_LOG2 - QUOTIENT_W));
 
-  logic [DIVISOR_W-1:0] denominator;
   logic [DIVISOR_W-1:0] remainder;
   logic [DIVISOR_W-1:0] remainder_mid;
   logic [DIVISOR_W-1:0] remainder_next;
@@ -40,16 +39,14 @@ module erg_recip #(
   endfunction
 
   always_comb begin
-    {remainder_mid, bits_next[1]} = quotient_bit(remainder, denominator);
-    {remainder_next, bits_next[0]} = quotient_bit(remainder_mid, denominator);
+    {remainder_mid, bits_next[1]} = quotient_bit(remainder, divisor);
+    {remainder_next, bits_next[0]} = quotient_bit(remainder_mid, divisor);
   end
 
   // STATE
   always_ff @(posedge clk) begin
     if (load) begin
-      denominator <= divisor;
       remainder <= REMAINDER_START;
-      digit <= '0;
     end else if (step) begin
       remainder <= remainder_next;
       digit <= bits_next;
