@@ -1,0 +1,89 @@
+include tools/tools.mk
+
+.DEFAULT_GOAL := place-erg
+LEVELS := erg_part erg
+STAGES := floorplan scan_replace pdn place
+
+# SOURCES
+# The RTL, package first, once it is there; until then a stand-in of each level under build/stub/
+PACKAGE := rtl/erg_pkg.sv
+RTL := $(if $(wildcard $(PACKAGE)),$(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv))))
+SOURCES_erg_part := $(or $(RTL),build/stub/erg_part.sv)
+SOURCES_erg := $(or $(RTL),build/stub/erg.sv build/stub/erg_part.sv)
+
+# Functional constraints, or a plain SDC of our own while there are none
+sdc = $(or $(wildcard constraints/func/$(1).sdc),build/sdc/$(1).sdc)
+
+build/sdc/%.sdc: scripts/interim_sdc.py
+	@mkdir -p $(@D)
+	python3 $< $* > $@
+
+# A stage is redone when the content of an input changes, not its date: its list of input hashes
+# (build/LEVEL/STAGE.sum) is rewritten only when a hash differs.
+define update_sum
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl
+stage_inputs_floorplan = build/$(1)/synth.v $(call sdc,$(1)) $(if $(filter erg,$(1)),build/erg_part/erg_part.lef)
+stage_inputs_scan_replace = build/$(1)/floorplan.odb
+stage_inputs_pdn = build/$(1)/scan_replace.odb $(if $(filter erg,$(1)),flow/top_power.tcl)
+stage_inputs_place = build/$(1)/pdn.odb $(call sdc,$(1))
+
+define level_rules
+build/$(1)/synth.sum: $$(SOURCES_$(1)) $$(call sdc,$(1)) $$(SYNTH_SCRIPT) FORCE
+	$$(call update_sum,$$@,$$(SOURCES_$(1)) $$(call sdc,$(1)) $$(SYNTH_SCRIPT))
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	@/usr/bin/time -f "$(1) synthesis: %e s, %M kB" $$(call run_synth,$(1),$$(call sdc,$(1)),$$@,$$(SOURCES_$(1)))
+	@grep -E '^(cells|registers|area|worst slack) ' build/$(1)/synth.log
+
+synth-$(1): build/$(1)/synth.v
+place-$(1): build/$(1)/place.odb
+endef
+
+define stage_rules
+build/$(1)/$(2).sum: $$(call stage_inputs_$(2),$(1)) flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl FORCE
+	$$(call update_sum,$$@,$$(call stage_inputs_$(2),$(1)) flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@echo "$(1) $(2)"
+	@/usr/bin/time -f "$(1) $(2): %e s, %M kB" $$(call run_stage,$(1),$(2),$$(call sdc,$(1)))
+
+build/$(1)/$(2).def: build/$(1)/$(2).odb ;
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# The partition's abstract is written by its placement
+build/erg_part/erg_part.lef: build/erg_part/place.odb ;
+
+# PICTURES
+# Rendered under build/ and reduced to a few grey levels, which keeps each picture small
+doc/images/%_placed.png: build/%/place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_picture,$*,place,$(CURDIR)/build/$*/placed_full.png)
+	$(call shrink_picture,build/$*/placed_full.png,$@)
+	@ls -l $@
+
+pictures: doc/images/erg_part_placed.png doc/images/erg_placed.png
+
+# FLOORPLAN CHECK
+check-floorplan: build/erg_part/place.def build/erg/place.def
+	python3 scripts/check_floorplan.py erg_part build/erg_part/place.def
+	python3 scripts/check_floorplan.py erg build/erg/place.def
+
+# The check must fail on a partition whose first macro is turned to face away from its datapath
+check-floorplan-selftest: build/erg_part/place.def
+	python3 scripts/check_floorplan.py --rotate-first-macro build/erg_part/bad_rotated.def build/erg_part/place.def
+	@if python3 scripts/check_floorplan.py erg_part build/erg_part/bad_rotated.def; then \
+	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: FORCE pictures check-floorplan check-floorplan-selftest tool-versions \
+        $(foreach level,$(LEVELS),synth-$(level) place-$(level))

@@ -1,0 +1,51 @@
+set level $::env(LEVEL)
+set build build/$level
+set sdc_file $::env(SDC)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+source flow/$level.cfg.tcl
+
+proc read_views {} {
+  global kit sram level
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_sram/lef/$sram.lef
+  if {$level eq "erg"} {
+    read_lef build/erg_part/erg_part.lef
+  }
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+proc read_stage {stage} {
+  global build kit sram
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_db $build/$stage.odb
+}
+
+proc write_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}]
+}
+
+# Timing view shared by the stages that time the design; the constraints carry the derates
+proc set_timing_view {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}
