@@ -280,8 +280,9 @@ Update queues (``erg_upd_queue``)
 
 One queue of 12 entries per engine, each entry 51 bits (pair and path). ``upd_engine`` selects the queue. Because the
 boundary is registered on both sides, ``upd_ready`` reaches the sender four cycles after it changes in the partition. The
-partition drives ``upd_ready`` high only while each queue has at least three free entries, which covers the two updates that
-can be in flight to one partition (sources 2p and 2p+1 follow each other). The sender sends only while its registered copy of
+partition drives ``upd_ready`` high only while each queue has at least two free entries. Updates to one partition come 16
+cycles apart (sources 2p and 2p+1 follow each other), so at most one is in flight when ``upd_ready`` falls, and a queue that
+holds a whole batch of ten can still take it. The sender sends only while its registered copy of
 ``upd_ready`` is high. A batch of the image-source unit brings at most ten updates to one engine, and the window empties the
 queue at every ``frame_start``, so in normal operation ``upd_ready`` never falls. No update is lost, duplicated or
 reordered.

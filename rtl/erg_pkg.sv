@@ -42,7 +42,7 @@ package erg_pkg;
 
   // UPDATE QUEUES
   localparam int QUEUE_DEPTH = 12;
-  localparam int QUEUE_READY_FREE = 3;
+  localparam int QUEUE_READY_FREE = 2;
 
   // FRAME AND PASS RULES
   localparam int FRAME_CYCLES_MIN = 1302;
