@@ -1,4 +1,6 @@
 # OUTLINE
+# Rows are sized for the cells after placement, whose repairs added about 4% to the area
+set repair_growth 1.04
 set util_target 0.66
 set edge_gap_we 20.0
 set edge_gap_ns 26.46

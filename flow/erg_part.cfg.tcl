@@ -1,4 +1,6 @@
 # OUTLINE
+# Rows are sized for the cells after placement, whose repairs added about 4% to the area
+set repair_growth 1.04
 set util_target 0.62
 set core_margin 5.0
 set datapath_width 190.0

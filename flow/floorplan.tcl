@@ -66,7 +66,8 @@ proc clear_rows_around {inst left bottom right top} {
 }
 
 set std_area [cell_area]
-puts "standard-cell area [format %.0f $std_area] um2"
+puts "standard-cell area [format %.0f $std_area] um2, sized for [format %.0f [expr {$std_area * $repair_growth}]] um2"
+set std_area [expr {$std_area * $repair_growth}]
 
 if {$level eq "erg_part"} {
   # PARTITION OUTLINE
