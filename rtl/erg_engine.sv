@@ -51,7 +51,8 @@ module erg_engine
   localparam int WINDOW_TICKS = QUEUE_DEPTH * UPDATE_TICKS;
   localparam int LAG = 6;  // write-back lag in pairs, set by the datapath depth
   localparam int SWEEP_TICKS = 4 * (PAIRS + LAG);
-  localparam int TOKEN_N = 18;
+  localparam int TOKEN_N = 19;
+  localparam int PAN_TAP = 14;  // pan one cycle ahead of the scaled sample
   localparam int BACK_TAP = 13;  // filter state out of the wall filter
   localparam int BACK_W = FADE_W + STATE_W;
   localparam logic [4:0] FADE_NEW = 5'b1_0000;
@@ -482,8 +483,15 @@ module erg_engine
   logic signed [17:0] scaled;
   logic [7:0] pan_d;
 
+  // the slot fields step on in the cycles where the sample registers hold a slot
+  logic advance;
+
+  assign advance = (state == SWEEP) && tick[0];
+
   erg_interp u_interp (
     .clk,
+    .scan_en,
+    .advance,
     .y2(y2_q),
     .y1(y1_q),
     .y0(y0_q),
@@ -492,7 +500,13 @@ module erg_engine
     .sample(xi)
   );
 
-  erg_delay #(.W(23), .N(9)) u_wall_delay (.clk, .d({info_q.state, info_q.pole}), .q({wall_state, wall_pole}));
+  erg_slot_delay #(.W(23), .N(9)) u_wall_delay (
+    .clk,
+    .scan_en,
+    .advance,
+    .d({info_q.state, info_q.pole}),
+    .q({wall_state, wall_pole})
+  );
 
   erg_wall u_wall (
     .clk,
@@ -502,8 +516,14 @@ module erg_engine
     .state_next
   );
 
-  erg_delay #(.W(15), .N(11)) u_gain_delay (.clk, .d({info_q.gain, info_q.level}), .q({gain_d, level_d}));
-  erg_delay #(.W(5), .N(BACK_TAP)) u_fade_delay (.clk, .d(info_q.fade), .q(fade_d));
+  erg_slot_delay #(.W(15), .N(11)) u_gain_delay (
+    .clk,
+    .scan_en,
+    .advance,
+    .d({info_q.gain, info_q.level}),
+    .q({gain_d, level_d})
+  );
+  erg_slot_delay #(.W(5), .N(BACK_TAP)) u_fade_delay (.clk, .scan_en, .advance, .d(info_q.fade), .q(fade_d));
 
   erg_fade u_fade (
     .clk,
@@ -519,10 +539,11 @@ module erg_engine
     .scaled
   );
 
-  erg_delay #(.W(8), .N(14)) u_pan_delay (.clk, .d(info_q.pan), .q(pan_d));
+  erg_slot_delay #(.W(8), .N(PAN_TAP)) u_pan_delay (.clk, .scan_en, .advance, .d(info_q.pan), .q(pan_d));
 
   erg_pan u_pan (
     .clk,
+    .first(tok_valid[PAN_TAP]),
     .pan(pan_d),
     .sample(scaled),
     .prod_a,

@@ -38,14 +38,14 @@ module erg_fade (
     return fade[4] ? 5'(fade[3:0]) + 5'd1 : 5'd15 - 5'(fade[3:0]);
   endfunction
 
-  function automatic logic [4:0] advance(input logic [4:0] fade);
+  function automatic logic [4:0] next_fade(input logic [4:0] fade);
     return {fade[4], (fade[3:0] == 4'hF) ? 4'hF : fade[3:0] + 4'd1};
   endfunction
 
   assign level_a = slot_level(resolved_a);
   assign level_b = slot_level(resolved_b);
-  assign fade_next_a = advance(resolved_a);
-  assign fade_next_b = advance(resolved_b);
+  assign fade_next_a = next_fade(resolved_a);
+  assign fade_next_b = next_fade(resolved_b);
 
   // GAIN: ge = (gain * level) >> 4
   logic signed [10:0] gain_level;

@@ -1,6 +1,8 @@
 // Third-order Lagrange interpolator in Farrow form, nine cycles deep.
 module erg_interp (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               advance,  // high while the inputs hold a slot
   input  logic signed [15:0] y2,
   input  logic signed [15:0] y1,
   input  logic signed [15:0] y0,
@@ -61,10 +63,26 @@ module erg_interp (
 
   erg_delay #(.W(18), .N(2)) u_c2_delay (.clk, .d(c2_q), .q(c2_d));
   erg_delay #(.W(18), .N(2)) u_c1_delay (.clk, .d(c1), .q(c1_d));
-  erg_delay #(.W(16), .N(7)) u_y0_delay (.clk, .d(y0), .q(y0_d));
-  erg_delay #(.W(7), .N(3)) u_frac_delay_3 (.clk, .d(frac), .q(frac_3));
-  erg_delay #(.W(7), .N(2)) u_frac_delay_5 (.clk, .d(frac_3), .q(frac_5));
-  erg_delay #(.W(7), .N(2)) u_frac_delay_7 (.clk, .d(frac_5), .q(frac_7));
+  erg_slot_delay #(.W(16), .N(7)) u_y0_delay (.clk, .scan_en, .advance, .d(y0), .q(y0_d));
+
+  // the fraction is used three, five and seven cycles in
+  logic frac_clk;
+  logic [3:0][6:0] frac_q;
+
+  erg_clock_gate u_frac_gate (
+    .clk,
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(frac_clk)
+  );
+
+  always_ff @(posedge frac_clk) begin
+    frac_q <= {frac_q[2:0], frac};
+  end
+
+  assign frac_3 = frac_q[1];
+  assign frac_5 = frac_q[2];
+  assign frac_7 = frac_q[3];
 
   // HORNER STEPS
   logic signed [17:0] v3_c2;

@@ -1,6 +1,7 @@
 // Constant-power pan of a scaled slot sample onto two neighbouring feeds.
 module erg_pan (
   input  logic               clk,
+  input  logic               first,   // with pan: the slot's first cycle
   input  logic [7:0]         pan,     // one cycle ahead of sample
   input  logic signed [17:0] sample,
   output logic signed [17:0] prod_a,
@@ -34,36 +35,39 @@ module erg_pan (
     return (q == 4'd0) ? 13'd0 : cosine(4'd0 - q);
   endfunction
 
-  // TABLE LOOKUP
-  logic [12:0] cos_q;
+  // COEFFICIENTS
+  // One multiplier serves both products: the cosine in the slot's first cycle, the sine in its second.
+  logic [12:0] coef_q;
   logic [12:0] sin_q;
+  logic cos_cycle_q;
+  logic signed [17:0] sample_q;
 
   always_ff @(posedge clk) begin
-    cos_q <= cosine(pan[3:0]);
+    coef_q <= first ? cosine(pan[3:0]) : sin_q;
     sin_q <= sine(pan[3:0]);
+    cos_cycle_q <= first;
+    sample_q <= sample;
   end
 
-  erg_delay #(.W(4), .N(3)) u_feed_delay (.clk, .d(pan[7:4]), .q(feed));
+  erg_delay #(.W(4), .N(4)) u_feed_delay (.clk, .d(pan[7:4]), .q(feed));
 
   // PRODUCTS
-  erg_mul #(
-    .A_W(18), .B_W(13), .LOW_W(6), .P_W(30), .SHIFT(12)
-  ) u_mul_a (
-    .clk,
-    .a(sample),
-    .b(cos_q),
-    .addend(1'b0),
-    .p(prod_a)
-  );
+  logic signed [17:0] product;
 
   erg_mul #(
     .A_W(18), .B_W(13), .LOW_W(6), .P_W(30), .SHIFT(12)
-  ) u_mul_b (
+  ) u_mul (
     .clk,
-    .a(sample),
-    .b(sin_q),
+    .a(cos_cycle_q ? sample : sample_q),
+    .b(coef_q),
     .addend(1'b0),
-    .p(prod_b)
+    .p(product)
   );
+
+  always_ff @(posedge clk) begin
+    prod_a <= product;
+  end
+
+  assign prod_b = product;
 
 endmodule

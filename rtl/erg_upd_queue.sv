@@ -94,7 +94,8 @@ module erg_upd_queue
   assign roomy = (count <= COUNT_W'(QUEUE_DEPTH - QUEUE_READY_FREE));
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push && !flush |-> count != COUNT_W'(QUEUE_DEPTH));
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    push && !flush |-> count != COUNT_W'(QUEUE_DEPTH));
   a_pop_budget: assert property (@(posedge clk) disable iff (!rst_n) pop |-> budget != '0 && !snap);
 
 endmodule
