@@ -35,6 +35,7 @@ class Case:
         self.expect = []
         self.drained = True
         self.running_history = [False]  # ISU running after n frames since the last clearing
+        self.mix_changes = set()         # positions of commits that change mix_shift
 
     # OPERATIONS
 
@@ -63,11 +64,14 @@ class Case:
         self.drained = True
 
     def write(self, address, data):
-        if address == erg.ADDR_COMMIT and data & 1:
+        committing = address == erg.ADDR_COMMIT and bool(data & 1)
+        if committing:
             self.commit_rules()
+            if self.model.staged.mix_shift != self.model.fetched.mix_shift:
+                self.mix_changes.add(len(self.ops))
         error = self.model.apb_write(address, data)
         self.ops.append([OP_APB_WRITE, address, data])
-        if address == erg.ADDR_COMMIT and data & 1:
+        if committing:
             self.ops.append([OP_WAIT_COMMIT])
             self.model.fetch()
         return error
@@ -96,7 +100,7 @@ class Case:
         self.running_history = [False]
 
     def apb_reset(self):
-        assert not self.model.pending
+        assert not self.model.pending, "APB_RESET with a commit not yet fetched"
         self.ops.append([OP_APB_RESET])
         self.model.apb_reset()
 
@@ -128,11 +132,41 @@ class Case:
 
     # OUTPUT
 
+    def check_rules(self):
+        """Check the finished operation list against the rules that keep the output independent of timing."""
+        model = self.model
+        frame = 0
+        drained = True
+        clearings = []
+        for position, op in enumerate(self.ops):
+            code = op[0]
+            if code == OP_FRAME:
+                frame += 1
+                drained = False
+            elif code == OP_DRAIN:
+                drained = True
+            elif code in (OP_CORE_RESET, OP_MBIST):
+                assert drained, "op %d: CORE_RESET or MBIST without DRAIN" % position
+                clearings.append(frame)
+            elif code == OP_APB_WRITE and op[1] == erg.ADDR_COMMIT and op[2] & 1:
+                assert self.ops[position + 1] == [OP_WAIT_COMMIT], "op %d: COMMIT without WAIT_COMMIT" % position
+                if drained:
+                    continue
+                assert position not in self.mix_changes, "op %d: mix_shift changes without DRAIN" % position
+                starts = [start for start in model.pass_starts if start < frame]
+                assert starts, "op %d: COMMIT with no pass running and no DRAIN" % position
+                start = starts[-1]
+                assert not [clear for clear in clearings if start < clear <= frame], "op %d: pass abandoned" % position
+                assert start <= frame - 3 and start + 24 >= frame + 3, "op %d: COMMIT near a pass start" % position
+            elif code == OP_END:
+                assert position == len(self.ops) - 1
+
     def write_files(self, info):
         self.ops.append([OP_END])
+        self.check_rules()
         model = self.model
         assert not model.waits, "an update waited at a fading pair: %r" % model.waits[:4]
-        assert model.max_queue <= erg.QUEUE_DEPTH - 2
+        assert model.max_queue <= erg.QUEUE_DEPTH - 2, "an update queue came close to full"
         lines = [HEADER]
         for op in self.ops:
             lines.append(" ".join("%08x" % word for word in op))
@@ -236,12 +270,12 @@ def case_render(name, seed, gaps=False):
                 continue
         case.frame()
     model = case.model
-    assert model.pass_starts == [0, 24]
+    assert model.pass_starts == [0, 24], "pass starts %r" % model.pass_starts
     assert any(frame >= 25 for frame, _, _ in model.crossfades), "second geometry started no crossfade"
     for part in range(erg.PARTS):
         both = [hit for hit in model.hazards if hit[1] == part and hit[3] == 2]
-        assert both, "partition %d: engines never share both feeds of a slot" % part
-    assert model.saturations < len(model.outputs) // 4
+        assert len(both) >= 300, "partition %d: engines share both feeds of a slot too rarely" % part
+    assert model.saturations < 20, "too many saturated outputs: %d" % model.saturations
     case.write_files([])
 
 
@@ -286,16 +320,16 @@ def case_apb(name, seed):
     assert not case.write(erg.ADDR_COMMIT, 0)
     case.frames(2)
     status, _ = case.read(erg.ADDR_STATUS)
-    assert status == 4
+    assert status == 4, "STATUS %x in mid-pass" % status
     case.frames(2)
-    case.write(erg.ADDR_MIX, render_geometry().mix_shift)
+    case.write(erg.ADDR_MIX, render_geometry_moved().mix_shift)
     case.read(erg.ADDR_MIX)
     case.commit()
     case.read(erg.ADDR_ROOM)
     case.frames(18)
     model = case.model
-    assert model.pass_starts == [0, 24]
-    assert model.fetched == render_geometry_moved()
+    assert model.pass_starts == [0, 24], "pass starts %r" % model.pass_starts
+    assert model.fetched == render_geometry_moved(), "the mid-pass commit was not fetched"
     case.write_files([])
 
 
@@ -338,9 +372,9 @@ def case_resets(name, seed):
     case.frames(2)
 
     model = case.model
-    assert model.pass_starts == [0, 13, 22, 26]
+    assert model.pass_starts == [0, 13, 22, 26], "pass starts %r" % model.pass_starts
     assert all(word & 0xFFFFFF == 0 for word in model.outputs[-32:]), "reset geometry must be silent"
-    assert any(word & 0xFFFFFF for word in model.outputs[-6 * 16:-2 * 16])
+    assert any(word & 0xFFFFFF for word in model.outputs[-6 * 16:-2 * 16]), "no output on the committed geometry after the reset"
     case.write_files([])
 
 
@@ -353,10 +387,10 @@ def case_mbist(name, seed):
     case.mbist()
     case.frames(16)
     model = case.model
-    assert model.pass_starts == [0, 10]
+    assert model.pass_starts == [0, 10], "pass starts %r" % model.pass_starts
     cleared = model.outputs[10 * 16:11 * 16]
     assert all(word & 0xFFFFFF == 0 for word in cleared), "cleared memories must render silence"
-    assert any(word & 0xFFFFFF for word in model.outputs[-16:])
+    assert any(word & 0xFFFFFF for word in model.outputs[-16:]), "no output after the rerun pass"
     case.write_files([])
 
 
@@ -375,6 +409,14 @@ def case_workload(name, seed):
     opposite = sum(1 for key in old
                    if ((erg.split_path(old[key])[3] >> 4) - (erg.split_path(new[key])[3] >> 4)) % 16 == 8)
 
+    # an image with i or j nonzero keeps the sign of that offset in every room, so only i = j = 0 can turn round
+    for (k, s) in old:
+        i, j, _ = erg.IMAGES[k]
+        if i == 0 and j == 0:
+            turned = (erg.split_path(new[(k, s)])[3] - erg.split_path(old[(k, s)])[3]) % 256
+            assert turned == 128, "image %r does not move to the opposite feed" % ((k, s),)
+    assert opposite >= 11 * erg.SOURCES
+
     case = Case(name, seed)
     case.drain()
     case.write_geometry(first)
@@ -387,13 +429,13 @@ def case_workload(name, seed):
         case.frame()
 
     model = case.model
-    assert model.pass_starts == [0, 24, 48]
+    assert model.pass_starts == [0, 24, 48], "passes not back to back: %r" % model.pass_starts
     assert window_first >= 24 + 16, "warm-up must hold a pass and its fades"
     assert (window_last + 1 - window_first) * FRAME_CYCLES == 39060
     started = {(s, pair) for frame, s, pair in model.crossfades if window_first <= frame <= window_last}
     missing = [(s, k) for k in range(erg.USED_PAIRS) for s in range(erg.SOURCES) if (s, k) not in started]
     assert not missing, "pairs with no crossfade in the window: %r" % missing[:8]
-    assert model.saturations < len(model.outputs) // 8
+    assert model.saturations < 40, "too many saturated outputs: %d" % model.saturations
     case.write_files([("window_first", window_first),
                       ("window_last", window_last),
                       ("window_cycles", (window_last + 1 - window_first) * FRAME_CYCLES),
