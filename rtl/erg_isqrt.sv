@@ -1,24 +1,27 @@
 // Floor square root, two root bits per step.
 module erg_isqrt #(
-  parameter int WIDTH = 36  // radicand bits, a multiple of 4
+  parameter int WIDTH = 36  // radicand bits, even
 ) (
   input  logic                 clk,
   input  logic                 load,
   input  logic                 step,
   input  logic [WIDTH-1:0]     radicand,
-  output logic [WIDTH/2-1:0]   root
+  output logic [WIDTH/2-1:0]   root     // valid after ceil(WIDTH / 4) steps
 );
 
-  localparam int ROOT_W = WIDTH / 2;
+  // the radicand is padded at the top to whole steps of four bits
+  localparam int FULL_W = (WIDTH + 3) / 4 * 4;
+  localparam int ROOT_W = FULL_W / 2;
   localparam int REM_W = ROOT_W + 1;
   localparam int WIDE_W = ROOT_W + 3;
 
-  logic [WIDTH-1:0] bits;
+  logic [FULL_W-1:0] bits;
   logic [REM_W-1:0] remainder;
   logic [REM_W-1:0] remainder_mid;
   logic [REM_W-1:0] remainder_next;
-  logic [ROOT_W-1:0] root_mid;
-  logic [ROOT_W-1:0] root_next;
+  logic [ROOT_W-1:0] partial;
+  logic [ROOT_W-1:0] partial_mid;
+  logic [ROOT_W-1:0] partial_next;
 
   // ONE ROOT BIT
   // The remainder never exceeds twice the partial root, so it fits ROOT_W + 1 bits.
@@ -41,21 +44,34 @@ module erg_isqrt #(
   endfunction
 
   always_comb begin
-    {remainder_mid, root_mid} = root_bit(remainder, root, bits[WIDTH-1-:2]);
-    {remainder_next, root_next} = root_bit(remainder_mid, root_mid, bits[WIDTH-3-:2]);
+    {remainder_mid, partial_mid} = root_bit(remainder, partial, bits[FULL_W-1-:2]);
+    {remainder_next, partial_next} = root_bit(remainder_mid, partial_mid, bits[FULL_W-3-:2]);
   end
 
   // STATE
   always_ff @(posedge clk) begin
     if (load) begin
-      bits <= radicand;
+      bits <= FULL_W'(radicand);
       remainder <= '0;
-      root <= '0;
+      partial <= '0;
     end else if (step) begin
-      bits <= {bits[WIDTH-5:0], 4'd0};
+      bits <= {bits[FULL_W-5:0], 4'd0};
       remainder <= remainder_next;
-      root <= root_next;
+      partial <= partial_next;
     end
   end
+
+  // the top root bit of a padded radicand is always 0
+  generate
+    if (FULL_W == WIDTH) begin : g_whole
+      assign root = partial;
+    end else begin : g_padded
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [ROOT_W-1:0] partial_all;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign partial_all = partial;
+      assign root = partial_all[WIDTH/2-1:0];
+    end
+  endgenerate
 
 endmodule

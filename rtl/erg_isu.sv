@@ -136,7 +136,7 @@ module erg_isu
   logic [OFFSET_W-1:0] magnitude;
   logic [CLOSE_W-1:0] distance;
   logic far_axis;
-  logic signed [CLOSE_W:0] offset_x;
+  logic signed [CLOSE_W:0] offset_x;   // dx for the azimuth, exact whenever the image can sound
 
   assign axis = {schedule[T_AXIS_Z], schedule[T_AXIS_Y]};
 
@@ -323,6 +323,7 @@ module erg_isu
   end
 
   // DELAY
+  // A path needs S below 65440**2, so the root is taken of 16 times its low 32 bits; a larger S is silent.
   logic [ROOT_W-1:0] root;
   logic [PAIR_W-1:0] root_pair;
   logic [SOURCE_W-1:0] root_source;
@@ -391,5 +392,13 @@ module erg_isu
   assign product_next = (schedule[T_RECIP+2] ? '0 : {1'b0, product, 2'b00}) + (PRODUCT_W+3)'(quotient_digit * carry_level);
   assign gain = product_high ? '1 : product[PRODUCT_W-1:8];
   assign result_path = carry_silent ? SILENT_PATH : {delay, gain, carry_pole, pan};
+
+  // CHECKS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run && schedule[T_ROOT] && !(far | (sum < NEAR_SUM) | (sum >= FAR_SUM)) |-> sum[SUM_W-1:2*ROOT_W-4] == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run && schedule[T_RECIP] && !root_silent |-> root >= ROOT_W'(128) && root <= MAX_DELAY);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -205,7 +205,7 @@ module erg_isu_seq
     end
   end
 
-  assign upd_valid = out_full & ~pause;
+  assign upd_valid = out_full & ~pause & ~clearing;
   assign upd_part = 2'(out_source >> 1);
   assign upd_engine = out_source[0];
   assign batch_busy = (pass_busy & (issued < allowed)) | in_flight | out_full;
