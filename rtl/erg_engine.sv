@@ -160,10 +160,18 @@ module erg_engine
 
   assign capture_a = (state == SWEEP && phase == 2'd3) || (state == WINDOW && upd_step == 3'd3);
 
-  always_ff @(posedge clk) begin
-    if (capture_a) begin
-      word_a <= slot_rdata;
-    end
+  // Wide registers that load once in four cycles sit behind clock gates.
+  logic word_a_clk;
+
+  erg_clock_gate u_word_a_gate (
+    .clk,
+    .enable(capture_a),
+    .test_enable(scan_en),
+    .gated_clk(word_a_clk)
+  );
+
+  always_ff @(posedge word_a_clk) begin
+    word_a <= slot_rdata;
   end
 
   // PAIR VIEW: slot 2p in word_a, slot 2p+1 in slot_rdata
@@ -417,15 +425,22 @@ module erg_engine
   logic [1:0] lane_a_q;
   logic [1:0] lane_b_q;
 
-  always_ff @(posedge clk) begin
-    if (state == SWEEP && phase == 2'd2) begin
-      pair_a_q <= '{frac: word_a[52:46], state: word_a[15:0], pole: word_a[35:29], gain: word_a[45:36],
-                    level: level_a, pan: word_a[28:21], fade: fade_next_a};
-      pair_b_q <= '{frac: slot_rdata[52:46], state: slot_rdata[15:0], pole: slot_rdata[35:29],
-                    gain: slot_rdata[45:36], level: level_b, pan: slot_rdata[28:21], fade: fade_next_b};
-      lane_a_q <= tap_a[1:0];
-      lane_b_q <= tap_b[1:0];
-    end
+  logic pair_clk;
+
+  erg_clock_gate u_pair_gate (
+    .clk,
+    .enable(state == SWEEP && phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_a_q <= '{frac: word_a[52:46], state: word_a[15:0], pole: word_a[35:29], gain: word_a[45:36],
+                  level: level_a, pan: word_a[28:21], fade: fade_next_a};
+    pair_b_q <= '{frac: slot_rdata[52:46], state: slot_rdata[15:0], pole: slot_rdata[35:29],
+                  gain: slot_rdata[45:36], level: level_b, pan: slot_rdata[28:21], fade: fade_next_b};
+    lane_a_q <= tap_a[1:0];
+    lane_b_q <= tap_b[1:0];
   end
 
   // SAMPLE SELECT
@@ -552,13 +567,29 @@ module erg_engine
   );
 
   // WRITE-BACK HOLD
-  always_ff @(posedge clk) begin
-    if (tok_valid[BACK_TAP] && !tok_b[BACK_TAP]) begin
-      back_a <= {fade_d, state_next};
-    end
-    if (tok_valid[BACK_TAP] && tok_b[BACK_TAP]) begin
-      back_b <= {fade_d, state_next};
-    end
+  logic back_a_clk;
+  logic back_b_clk;
+
+  erg_clock_gate u_back_a_gate (
+    .clk,
+    .enable(tok_valid[BACK_TAP] && !tok_b[BACK_TAP]),
+    .test_enable(scan_en),
+    .gated_clk(back_a_clk)
+  );
+
+  erg_clock_gate u_back_b_gate (
+    .clk,
+    .enable(tok_valid[BACK_TAP] && tok_b[BACK_TAP]),
+    .test_enable(scan_en),
+    .gated_clk(back_b_clk)
+  );
+
+  always_ff @(posedge back_a_clk) begin
+    back_a <= {fade_d, state_next};
+  end
+
+  always_ff @(posedge back_b_clk) begin
+    back_b <= {fade_d, state_next};
   end
 
   // CHECKS
