@@ -139,6 +139,10 @@ module erg_isu_seq
 
   // ENUMERATION
   // The cursor holds the image being issued and moves on once that image no longer needs it.
+  function automatic logic signed [3:0] magnitude(input logic signed [3:0] n);
+    magnitude = (n < 0) ? -n : n;
+  endfunction
+
   assign span_j = REACH - magnitude(image_i);
   assign span_l = span_j - magnitude(image_j);
 
@@ -174,10 +178,6 @@ module erg_isu_seq
       end
     end
   end
-
-  function automatic logic signed [3:0] magnitude(input logic signed [3:0] n);
-    magnitude = (n < 0) ? -n : n;
-  endfunction
 
   // UPDATE OUTPUT
   // The pipeline stops only when a result meets a full output register, so run depends on registers alone.
