@@ -2,9 +2,10 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set image $::env(IMAGE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 if {$level eq "erg"} {
   read_lef build/erg_part/erg_part.lef

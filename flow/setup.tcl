@@ -2,13 +2,15 @@ set level $::env(LEVEL)
 set build build/$level
 set sdc_file $::env(SDC)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# technology and cell views as the sign-off reads them (its via rules differ from the kit copy)
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 source flow/$level.cfg.tcl
 
 proc read_views {} {
-  global kit sram level
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global kit sram level platform_lef
+  read_lef $platform_lef/sg13g2_tech.lef
+  read_lef $platform_lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/$sram.lef
   if {$level eq "erg"} {
     read_lef build/erg_part/erg_part.lef
