@@ -28,29 +28,33 @@ module erg_interp (
     c2_q <= 18'((17'(ym1) + 17'(y1)) >>> 1) - 18'(y0);
   end
 
-  // c1 = m - floor(e1 * SIXTH / 2^16), taken as a ceiling of the negated product
-  logic signed [17:0] c1;
-  logic signed [16:0] c3;
+  // SHARED MULTIPLIER BY SIXTH
+  // c3 in the slot's first cycle, then c1 = m - floor(e1 * SIXTH / 2^16) in its second, taken as a
+  // ceiling of the negated product.
+  logic first_q;
+  logic signed [17:0] neg_e1_d;
+  logic signed [16:0] m_d;
+  logic signed [17:0] sixth_a;
+  logic signed [32:0] sixth_addend;
+  logic signed [17:0] sixth_p;
+
+  always_ff @(posedge clk) begin
+    first_q <= advance;
+    neg_e1_d <= neg_e1_q;
+    m_d <= m_q;
+  end
+
+  assign sixth_a = first_q ? 18'(e3_q) : neg_e1_d;
+  assign sixth_addend = first_q ? {g3_q[15], g3_q, 16'h0000} : {m_d, 16'hFFFF};
 
   erg_mul #(
-    .A_W(18), .B_W(14), .LOW_W(7), .ADD_USED(1'b1), .ADD_W(17), .ADD_SHIFT(16), .ROUND(32'h0000_FFFF),
-    .P_W(34), .SHIFT(16)
-  ) u_c1 (
+    .A_W(18), .B_W(14), .LOW_W(7), .ADD_USED(1'b1), .ADD_W(33), .P_W(34), .SHIFT(16)
+  ) u_sixth (
     .clk,
-    .a(neg_e1_q),
+    .a(sixth_a),
     .b(SIXTH),
-    .addend(m_q),
-    .p(c1)
-  );
-
-  erg_mul #(
-    .A_W(17), .B_W(14), .LOW_W(7), .ADD_USED(1'b1), .ADD_W(16), .ADD_SHIFT(16), .P_W(33), .SHIFT(16)
-  ) u_c3 (
-    .clk,
-    .a(e3_q),
-    .b(SIXTH),
-    .addend(g3_q),
-    .p(c3)
+    .addend(sixth_addend),
+    .p(sixth_p)
   );
 
   // ALIGNMENT
@@ -62,7 +66,7 @@ module erg_interp (
   logic [6:0] frac_7;
 
   erg_delay #(.W(18), .N(2)) u_c2_delay (.clk, .d(c2_q), .q(c2_d));
-  erg_delay #(.W(18), .N(2)) u_c1_delay (.clk, .d(c1), .q(c1_d));
+  erg_delay #(.W(18), .N(1)) u_c1_delay (.clk, .d(sixth_p), .q(c1_d));
   erg_slot_delay #(.W(16), .N(7)) u_y0_delay (.clk, .scan_en, .advance, .d(y0), .q(y0_d));
 
   // the fraction is used three, five and seven cycles in
@@ -89,10 +93,10 @@ module erg_interp (
   logic signed [18:0] v2_c1;
 
   erg_mul #(
-    .A_W(17), .B_W(7), .LOW_W(4), .ADD_USED(1'b1), .ADD_W(18), .ADD_SHIFT(7), .P_W(25), .SHIFT(7)
+    .A_W(18), .B_W(7), .LOW_W(4), .ADD_USED(1'b1), .ADD_W(18), .ADD_SHIFT(7), .P_W(25), .SHIFT(7)
   ) u_v3 (
     .clk,
-    .a(c3),
+    .a(sixth_p),
     .b(frac_3),
     .addend(c2_d),
     .p(v3_c2)
