@@ -103,8 +103,12 @@ module erg_feed_acc
     end
   end
 
-  always_ff @(posedge clk) begin
-    feed_sum <= hold[feed_sel];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_sum <= '0;
+    end else begin
+      feed_sum <= hold[feed_sel];
+    end
   end
 
   // CHECKS
