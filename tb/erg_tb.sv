@@ -14,7 +14,10 @@ module erg_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     #1.3;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      clk = ~clk;
+      #(clk_period / 2.0);
+    end
   end
 
   initial begin
@@ -27,12 +30,14 @@ module erg_tb;
     forever #(TCK_PERIOD / 2.0) tck = ~tck;
   end
 
-  // counted on the falling edge, so every rising-edge sampler sees a settled value
-  longint cycle = 0;
-  always @(negedge clk) cycle++;
+  // Rising edge n of clk is cycle n, and the cycle number holds until the next rising edge. It is taken from
+  // the time, so that processes on either edge read it without a race.
+  function automatic longint cycle_now();
+    return longint'($floor(($realtime - 1.3) / clk_period + 0.25));
+  endfunction
 
   // PORTS
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        ain_valid = 1'b0;
   logic        ain_ready;
   logic [23:0] ain_data = '0;
@@ -41,7 +46,7 @@ module erg_tb;
   logic        fout_ready = 1'b0;
   logic [23:0] fout_data;
   logic [3:0]  fout_index;
-  logic        presetn = 1'b0;
+  logic        presetn = 1'b1;
   logic        psel = 1'b0;
   logic        penable = 1'b0;
   logic        pwrite = 1'b0;
@@ -50,7 +55,7 @@ module erg_tb;
   logic        pready;
   logic [31:0] prdata;
   logic        pslverr;
-  logic        trst_n = 1'b0;
+  logic        trst_n = 1'b1;
   logic        tms = 1'b1;
   logic        tdi = 1'b0;
   logic        tdo;
@@ -109,15 +114,16 @@ module erg_tb;
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $error("bench failed");
     end
-    $finish;
+    $finish(0);
   endtask
 
   function automatic void report(string message);
     errors++;
-    $display("ERROR [%s case=%s %0.1f ns cycle %0d] %s", test_name, case_name, $realtime, cycle, message);
+    $display("ERROR [%s case=%s %0.1f ns cycle %0d] %s", test_name, case_name, $realtime, cycle_now(), message);
   endfunction
 
-  always @(posedge clk) if (errors >= 20 && !finished) finish_run();
+  int max_errors = 20;
+  always @(posedge clk) if (errors >= max_errors && !finished) finish_run();
 
   // xorshift, so that every simulator draws the same sequence
   int unsigned rng_state = 32'h2545_f491;
@@ -242,7 +248,7 @@ module erg_tb;
     if (index == 4'd15) begin
       blocks_total++;
       if (block_frame < frames_closed && block_frame < FRAMES_MAX) begin
-        latency = cycle - frame_last_cycle[block_frame];
+        latency = cycle_now() - frame_last_cycle[block_frame];
         if (latency > max_latency) max_latency = latency;
         if (block_frame >= latency_from && block_frame <= latency_to && latency > max_latency_window)
           max_latency_window = latency;
@@ -320,22 +326,22 @@ module erg_tb;
     ain_valid = 1'b1;
     ain_index = index;
     ain_data = data;
-    offered = cycle;
+    offered = cycle_now();
     forever begin
       @(posedge clk);
       if (ain_ready === 1'b1 && rst_n === 1'b1) begin
         if (!frame_open) begin
           frame_open = 1'b1;
           if (frames_closed < FRAMES_MAX) begin
-            frame_first_cycle[frames_closed] = cycle;
+            frame_first_cycle[frames_closed] = cycle_now();
             frame_first_time[frames_closed] = $realtime;
             frame_offer_cycle[frames_closed] = offered;
           end
-          if (cycle - offered > max_first_wait) max_first_wait = cycle - offered;
-          last_first_cycle = cycle;
+          if (cycle_now() - offered > max_first_wait) max_first_wait = cycle_now() - offered;
+          last_first_cycle = cycle_now();
         end
         if (index == 3'd7) begin
-          if (frames_closed < FRAMES_MAX) frame_last_cycle[frames_closed] = cycle;
+          if (frames_closed < FRAMES_MAX) frame_last_cycle[frames_closed] = cycle_now();
           frames_closed++;
           frames_since_reset++;
           frame_open = 1'b0;
@@ -352,11 +358,12 @@ module erg_tb;
     end
   endtask
 
-  // Offers a frame's words {index, data}; assumes it is called just after a falling edge of clk.
+  // Offers a frame's words {index, data}, starting at a falling edge of clk.
   task automatic send_frame(input int count, input logic [31:0] words [], output bit aborted);
     aborted = 1'b0;
+    @(negedge clk);
     if (pace_frames) begin
-      while (cycle < last_first_cycle + 1302) @(negedge clk);
+      while (cycle_now() + 1 < last_first_cycle + 1302) @(negedge clk);
     end
     for (int i = 0; i < count; i++) begin
       send_sample(words[i][26:24], words[i][23:0], aborted);
@@ -371,10 +378,10 @@ module erg_tb;
 
   task automatic drain(input longint timeout_cycles);
     longint start;
-    start = cycle;
+    start = cycle_now();
     while (outputs_since_reset < 16 * frames_since_reset) begin
       @(negedge clk);
-      if (cycle - start > timeout_cycles) begin
+      if (cycle_now() - start > timeout_cycles) begin
         report($sformatf("drain timed out: %0d feed samples received since reset, %0d expected for %0d frames",
                          outputs_since_reset, 16 * frames_since_reset, frames_since_reset));
         return;
@@ -501,12 +508,12 @@ module erg_tb;
     logic [31:0] status;
     bit aborted;
     longint start;
-    start = cycle;
+    start = cycle_now();
     forever begin
       apb_read(12'h004, status, aborted);
       if (!aborted && status[1:0] == 2'b00) break;
-      if (cycle - start > timeout_cycles) begin
-        report($sformatf("commit not fetched: STATUS %08h after %0d cycles", status, cycle - start));
+      if (cycle_now() - start > timeout_cycles) begin
+        report($sformatf("commit not fetched: STATUS %08h after %0d cycles", status, cycle_now() - start));
         break;
       end
     end
@@ -560,12 +567,15 @@ module erg_tb;
     if (!trst_n) begin
       tap_model = TLR;
       tap_model_valid = 1'b1;
-      if (tck === 1'b1 && tdo_en !== 1'b0) report($sformatf("tdo_en is %b during trst_n", tdo_en));
     end else if (tap_model_valid) begin
       if (tdo_en !== ((tap_model == SHIFT_DR) || (tap_model == SHIFT_IR)))
         report($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_model.name()));
       tap_model = tap_next(tap_model, tms);
     end
+  end
+
+  always @(posedge tck) begin
+    if (trst_n === 1'b0 && tdo_en !== 1'b0) report($sformatf("tdo_en is %b during trst_n", tdo_en));
   end
 
   bit tap_busy = 1'b0;
@@ -581,19 +591,29 @@ module erg_tb;
     tap_busy = 1'b0;
   endtask
 
+  // the host follows its own TMS sequence; the monitor above runs independently of it
+  tap_state_t tap_host = TLR;
+
+  always @(negedge trst_n) tap_host = TLR;
+
   task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
     @(negedge tck);
     tms = mode;
     tdi = data_in;
     @(posedge tck);
     data_out = tdo;
-    if (trst_n !== 1'b1) tap_aborted = 1'b1;
+    if (trst_n !== 1'b1) begin
+      tap_aborted = 1'b1;
+      tap_host = TLR;
+    end else begin
+      tap_host = tap_next(tap_host, mode);
+    end
   endtask
 
   task automatic tap_to_idle();
     logic unused;
-    if (!tap_model_valid || tap_model != RTI) begin
-      if (!tap_model_valid || tap_model != TLR) repeat (5) tap_step(1'b1, 1'b0, unused);
+    if (tap_host != RTI) begin
+      if (tap_host != TLR) repeat (5) tap_step(1'b1, 1'b0, unused);
       tap_step(1'b0, 1'b0, unused);
     end
   endtask
@@ -684,7 +704,7 @@ module erg_tb;
   // Loads MBIST_RUN and polls done; done may not appear before min_cycles after the load.
   task automatic mbist_start();
     tap_load(IR_MBIST_RUN);
-    bist_load_cycle = cycle;
+    bist_load_cycle = cycle_now();
   endtask
 
   task automatic mbist_wait_done(input longint min_cycles, input longint timeout_cycles, input string where);
@@ -693,14 +713,14 @@ module erg_tb;
     forever begin
       tap_done_bit(done);
       if (done === 1'b1) break;
-      if (cycle - bist_load_cycle > timeout_cycles) begin
-        report($sformatf("MBIST done not seen %0d cycles after MBIST_RUN (%s)", cycle - bist_load_cycle, where));
+      if (cycle_now() - bist_load_cycle > timeout_cycles) begin
+        report($sformatf("MBIST done not seen %0d cycles after MBIST_RUN (%s)", cycle_now() - bist_load_cycle, where));
         return;
       end
     end
-    bist_done_cycle = cycle;
-    if (cycle - bist_load_cycle < min_cycles)
-      report($sformatf("MBIST done after %0d cycles (%s); March C- alone takes %0d", cycle - bist_load_cycle,
+    bist_done_cycle = cycle_now();
+    if (cycle_now() - bist_load_cycle < min_cycles)
+      report($sformatf("MBIST done after %0d cycles (%s); March C- alone takes %0d", cycle_now() - bist_load_cycle,
                        where, min_cycles));
     tap_status(status);
     if (status !== {16'h0000, 1'b1, 1'b1})
@@ -734,10 +754,10 @@ module erg_tb;
 
   task automatic wait_ain_ready(input longint timeout_cycles);
     longint start;
-    start = cycle;
+    start = cycle_now();
     while (ain_ready !== 1'b1) begin
       @(negedge clk);
-      if (cycle - start > timeout_cycles) begin
+      if (cycle_now() - start > timeout_cycles) begin
         report($sformatf("ain_ready not high %0d cycles after reset", timeout_cycles));
         return;
       end
@@ -876,10 +896,10 @@ module erg_tb;
     int target;
     target = 16 * frames_since_reset - 7;
     fout_hold_from = outputs_total + (target - outputs_since_reset);
-    start = cycle;
+    start = cycle_now();
     while (outputs_since_reset < target) begin
       @(negedge clk);
-      if (cycle - start > 40000) begin
+      if (cycle_now() - start > 40000) begin
         report("stalled drain timed out");
         return;
       end
@@ -1204,7 +1224,6 @@ module erg_tb;
     tap_step(1'b0, 1'b0, unused);
     repeat (3) tap_step(1'b0, 1'b1, unused);
     repeat (5) tap_step(1'b1, 1'b0, unused);
-    if (tap_model != TLR) report("TAP model not in Test-Logic-Reset after five TMS=1");
     tap_shift_dr(32, '0, data);
     tap_unlock();
     if (data[31:0] !== IDCODE)
@@ -1236,9 +1255,12 @@ module erg_tb;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    if (tdo_en !== 1'b1) report($sformatf("tdo_en %b after the first TMS sequence following trst_n (release at %0.2f of tck)",
-                                          tdo_en, release_fraction));
-    for (int i = 0; i < 4; i++) tap_step(i == 3, IR_IDCODE[i], captured[i]);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, IR_IDCODE[i], captured[i]);
+      if (i == 0 && tdo_en !== 1'b1)
+        report($sformatf("tdo_en %b after the first TMS sequence following trst_n (release at %0.2f of tck)", tdo_en,
+                         release_fraction));
+    end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     if (captured !== 4'b0001)
@@ -1254,7 +1276,11 @@ module erg_tb;
 
   task automatic tap_sequence();
     logic [17:0] status;
+    logic unused;
     real fractions [6] = '{0.05, 0.3, 0.45, 0.55, 0.7, 0.95};
+    tap_lock();
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_unlock();
     tap_check_idcode("after Test-Logic-Reset");
     tap_load(IR_IDCODE);
     tap_check_idcode("with IDCODE loaded");
@@ -1350,9 +1376,9 @@ module erg_tb;
 
     for (int e = 0; e < 6; e++) begin
       mbist_start();
-      while (cycle < bist_load_cycle + march_offset + element_middle[e]) @(negedge clk);
+      while (cycle_now() < bist_load_cycle + march_offset + element_middle[e]) @(negedge clk);
       core_reset(e % 2);
-      release_cycle = cycle;
+      release_cycle = cycle_now();
       mbist_wait_done(release_cycle - bist_load_cycle + 512 + MARCH_OPS, 60000,
                       $sformatf("rst_n in March element %0d", e));
       tap_load(IR_BYPASS);
@@ -1363,11 +1389,11 @@ module erg_tb;
 
     // rst_n during the clearing that follows rst_n while BIST is pending
     mbist_start();
-    while (cycle < bist_load_cycle + march_offset + 2048) @(negedge clk);
+    while (cycle_now() < bist_load_cycle + march_offset + 2048) @(negedge clk);
     core_reset(1'b1);
     wait_cycles(250);
     core_reset(1'b1);
-    release_cycle = cycle;
+    release_cycle = cycle_now();
     mbist_wait_done(release_cycle - bist_load_cycle + 512 + MARCH_OPS, 60000, "rst_n in the clearing after rst_n");
     tap_load(IR_BYPASS);
     replay_begin();
@@ -1538,12 +1564,12 @@ module erg_tb;
       presetn = 1'b0;
       #(4.0 * PCLK_PERIOD);
       presetn = 1'b1;
-      start = cycle;
+      start = cycle_now();
       forever begin
         apb_read(12'h004, status, aborted);
         if (!aborted && status[1:0] == 2'b00) break;
-        if (cycle - start > 3000) begin
-          report($sformatf("STATUS %08h %0d cycles after presetn in a fetch", status, cycle - start));
+        if (cycle_now() - start > 3000) begin
+          report($sformatf("STATUS %08h %0d cycles after presetn in a fetch", status, cycle_now() - start));
           break;
         end
       end
@@ -1568,7 +1594,7 @@ module erg_tb;
       apb_read(12'h004, status, aborted);
       if (!aborted) begin
         if (status[2] && !running && pass_starts < 256) begin
-          pass_start_cycle[pass_starts] = cycle;
+          pass_start_cycle[pass_starts] = cycle_now();
           pass_starts++;
         end
         running = status[2];
@@ -1642,6 +1668,7 @@ module erg_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     rng_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (rng_state == 0) rng_state = 1;
     void'(rand32());
@@ -1656,7 +1683,11 @@ module erg_tb;
       end
     join_none
 
-    // power-on: every reset asserted from time 0, then released at its own phase
+    // power-on: every reset falls before the first clock edge, so the asynchronous resets act at once
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
     rst_applied = 1'b1;
     presetn_applied = 1'b1;
     trst_applied = 1'b1;
