@@ -82,8 +82,15 @@ check-floorplan-selftest: build/erg_part/place.def
 	@if python3 scripts/check_floorplan.py erg_part build/erg_part/bad_rotated.def; then \
 	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
 
+# CONTINUOUS INTEGRATION
+# The function checks that CI runs at both levels; mutants join once every bench run passes
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+ci:
+	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) bash scripts/ci.sh
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: FORCE pictures check-floorplan check-floorplan-selftest tool-versions \
+.PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level))

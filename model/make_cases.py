@@ -1,3 +1,4 @@
+import argparse
 import os
 import random
 import sys
@@ -444,6 +445,10 @@ def case_workload(name, seed):
 
 
 def main():
+    global CASE_DIR
+    parser = argparse.ArgumentParser(description="Writes the testbench's cases.")
+    parser.add_argument("--out", default=CASE_DIR, help="folder for the case files")
+    CASE_DIR = parser.parse_args().out
     os.makedirs(CASE_DIR, exist_ok=True)
     case_render("render", 1)
     case_render("stall", 2, gaps=True)

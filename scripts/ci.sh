@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Runs each continuous-integration step, keeps going after a failure, and prints the count at the end.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# a sign-off run passes unless its verdict is FAIL or ERROR
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" | tee "$log.verdict"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.verdict"
+}
+
+# MODEL AND CASES
+step model_tests python3 -m pytest -q model
+step cases_regenerate bash -c 'python3 model/make_cases.py --out build/ci/cases && diff -r tests/cases build/ci/cases'
+
+# FUNCTION AT BOTH LEVELS
+step signoff_function_erg_part signoff_step build/ci/function_erg_part signoff/erg_part.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_erg_part
+step signoff_function_erg signoff_step build/ci/function_erg signoff/erg.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_erg
+
+# FLOW AT FULL SIZE
+step flow make place-erg
+step floorplan_check make check-floorplan
+step floorplan_check_selftest make check-floorplan-selftest
+step signoff_early_erg_part signoff_step build/ci/early_erg_part signoff/erg_part.toml --early build/erg_part/place.def --out build/signoff/ci_early_erg_part
+step signoff_early_erg signoff_step build/ci/early_erg signoff/erg.toml --early build/erg/place.def --out build/signoff/ci_early_erg
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
