@@ -402,11 +402,10 @@ Where requests meet
    * - MBIST_STATUS loaded during a BIST run
      - As IDCODE. The status register keeps its value, so a run that had ended reads done, pass and fail.
    * - MBIST_RUN loaded again during a run
-     - The run level stays high and the March goes on. done, pass and fail are cleared. done is set when the March ends if
-       it was still running at the load. If it had already ended, the core's done level stays high, the TAP never sees it
-       low, and done stays 0 until another instruction is loaded and MBIST_RUN again.
+     - The run restarts. The TAP clears done, pass and fail and lowers the run level for one TCK cycle, which the core
+       sees, so the running or finished March ends with its clearing and a new one starts. Only the new run sets done.
    * - Test-Logic-Reset (by ``tms``) during a BIST run
-     - IDCODE is loaded, so as IDCODE.
+     - IDCODE is loaded, so as IDCODE. The status register keeps its value.
    * - ``trst_n`` during a BIST run
      - As Test-Logic-Reset, and the status register is cleared.
    * - DR scan with MBIST_RUN loaded
