@@ -121,22 +121,29 @@ module erg_isu
   end
 
   // OFFSETS
-  // One axis every four cycles: image coordinate minus listener, then its magnitude.
+  // One axis every four cycles. Its coordinates are selected and held first, which keeps the wide select out of the
+  // adders, and the next cycle forms the offset and its negation side by side, so the magnitude is ready with it.
   logic [1:0] axis;
   logic signed [3:0] index;
   logic [COORD_W-1:0] room_size;
   logic [COORD_W-1:0] listener_place;
   logic [COORD_W-1:0] source_place;
   logic signed [2:0] half;
+  logic signed [2:0] half_held;
+  logic odd_held;
+  logic [COORD_W-1:0] room_held;
+  logic [COORD_W-1:0] listener_held;
+  logic [COORD_W-1:0] source_held;
   logic [OFFSET_W-1:0] room_twice;
   logic [OFFSET_W-1:0] room_term;
   logic [OFFSET_W-1:0] source_term;
   logic [OFFSET_W-1:0] offset_next;
-  logic signed [OFFSET_W-1:0] offset;
+  logic [OFFSET_W-1:0] offset_negated;
   logic [OFFSET_W-1:0] magnitude;
   logic [CLOSE_W-1:0] distance;
   logic far_axis;
-  logic signed [CLOSE_W:0] offset_x;   // dx for the azimuth, exact whenever the image can sound
+  logic signed [CLOSE_W:0] offset_x;   // dx and dy for the azimuth, exact whenever the image can sound
+  logic signed [CLOSE_W:0] offset_y;
 
   assign axis = {schedule[T_AXIS_Z], schedule[T_AXIS_Y]};
 
@@ -175,10 +182,20 @@ module erg_isu
     endcase
   end
 
-  assign room_twice = {3'b000, room_size, 1'b0};
+  always_ff @(posedge clk) begin
+    if (run && (schedule[T_AXIS_X] || schedule[T_AXIS_Y] || schedule[T_AXIS_Z])) begin
+      half_held <= half;
+      odd_held <= index[0];
+      room_held <= room_size;
+      listener_held <= listener_place;
+      source_held <= source_place;
+    end
+  end
+
+  assign room_twice = {3'b000, room_held, 1'b0};
 
   always_comb begin
-    case (half)
+    case (half_held)
       -3'sd2: room_term = -(room_twice << 1);
       -3'sd1: room_term = -room_twice;
       3'sd1: room_term = room_twice;
@@ -188,20 +205,21 @@ module erg_isu
     endcase
   end
 
-  assign source_term = index[0] ? -{4'h0, source_place} : {4'h0, source_place};
-  assign offset_next = room_term + source_term - {4'h0, listener_place};
-  assign magnitude = offset[OFFSET_W-1] ? -offset : offset;
+  assign source_term = odd_held ? -{4'h0, source_held} : {4'h0, source_held};
+  assign offset_next = room_term + source_term - {4'h0, listener_held};
+  assign offset_negated = {4'h0, listener_held} - room_term - source_term;
+  assign magnitude = offset_next[OFFSET_W-1] ? offset_negated : offset_next;
 
   always_ff @(posedge clk) begin
-    if (run && (schedule[T_AXIS_X] || schedule[T_AXIS_Y] || schedule[T_AXIS_Z])) begin
-      offset <= offset_next;
-    end
     if (run && (schedule[T_AXIS_X+1] || schedule[T_AXIS_Y+1] || schedule[T_AXIS_Z+1])) begin
       distance <= magnitude[CLOSE_W-1:0];
       far_axis <= |magnitude[OFFSET_W-1:CLOSE_W];
     end
     if (run && schedule[T_AXIS_X+1]) begin
-      offset_x <= offset[CLOSE_W:0];
+      offset_x <= offset_next[CLOSE_W:0];
+    end
+    if (run && schedule[T_AXIS_Y+1]) begin
+      offset_y <= offset_next[CLOSE_W:0];
     end
   end
 
@@ -312,7 +330,7 @@ module erg_isu
     .load(run & schedule[T_ATAN]),
     .step(run & |schedule[T_ATAN+ATAN_STEPS:T_ATAN+1]),
     .dx(offset_x),
-    .dy(offset[CLOSE_W:0]),
+    .dy(offset_y),
     .pan(pan_next)
   );
 
