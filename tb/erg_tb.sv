@@ -146,7 +146,7 @@ module erg_tb;
     #(clk_period * (0.1 + 0.8 * real'(rand_below(1000)) / 1000.0));
   endtask
 
-  task automatic wait_cycles(input longint count);
+  task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
 
@@ -370,7 +370,7 @@ module erg_tb;
       if (aborted) return;
       if (ain_gaps && rand_below(100) < 25) begin
         ain_valid = 1'b0;
-        wait_cycles(1 + rand_below(6));
+        wait_cycles(1 + int'(rand_below(6)));
       end
     end
     ain_valid = 1'b0;
@@ -841,7 +841,7 @@ module erg_tb;
           send_frame(count, words, aborted);
         end
         32'h02: begin
-          wait_cycles(ops[pc]);
+          wait_cycles(int'(ops[pc]));
           pc++;
         end
         32'h03: begin
@@ -906,6 +906,8 @@ module erg_tb;
     end
     wait_cycles(50);
     if (fout_valid !== 1'b1) report("no feed sample offered at the MBIST entry with the feed port stalled");
+    else $display("MBIST entry with fout stalled: feed %0d offered, %0d of the frame's 16 taken", fout_index,
+                  outputs_since_reset % 16);
   endtask
 
   task automatic stalled_mbist();
@@ -1008,6 +1010,15 @@ module erg_tb;
     check_mode = CHECK_ORDER;
   endtask
 
+  logic [27:0] replay_other [CAPTURE_MAX];
+
+  function automatic bit capture_matches(input bit other);
+    if (capture_count != replay_reference_count) return 1'b0;
+    for (int i = 0; i < capture_count && i < CAPTURE_MAX; i++)
+      if (capture_words[i] !== (other ? replay_other[i] : replay_reference[i])) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Core reset with the first replay sample already offered, so the sample is taken in the first
   // cycle that ain_ready allows.
   task automatic reset_and_replay(input string where, input bit make_reference, input bit exact);
@@ -1084,6 +1095,7 @@ module erg_tb;
       "workload":    return 200000;
       "mbist_reset": return 300000;
       "reset_sweep": return 300000;
+      "fetch_presetn": return 400000;
       default:       return 150000;
     endcase
   endfunction
@@ -1115,7 +1127,7 @@ module erg_tb;
   // REGISTERS
   task automatic check_reset_values(input string where);
     for (int addr = 0; addr < 12'h0D8; addr += 4) begin
-      if (!apb_mapped(12'(addr)) || addr == 12'h008 || addr == 12'h004) continue;
+      if (!apb_mapped(12'(addr)) || addr == 'h008 || addr == 'h004) continue;
       apb_read_check(12'(addr), apb_reset_value(12'(addr)), 1'b0);
     end
   endtask
@@ -1124,17 +1136,17 @@ module erg_tb;
     logic [31:0] values [12'h0D8 / 4];
     logic [31:0] status;
     bit aborted;
-    int unmapped [] = '{12'h01C, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h04C, 12'h05C, 12'h06C,
-                        12'h07C, 12'h08C, 12'h09C, 12'h0AC, 12'h0BC, 12'h0D8, 12'h0DC, 12'h100, 12'h400,
-                        12'h800, 12'hFFC};
+    int unmapped [] = '{'h01C, 'h02C, 'h030, 'h034, 'h038, 'h03C, 'h04C, 'h05C, 'h06C,
+                        'h07C, 'h08C, 'h09C, 'h0AC, 'h0BC, 'h0D8, 'h0DC, 'h100, 'h400,
+                        'h800, 'hFFC};
 
     // every read-write register
-    for (int addr = 12'h00C; addr < 12'h0D8; addr += 4) begin
+    for (int addr = 'h00C; addr < 'h0D8; addr += 4) begin
       if (apb_rw_mask(12'(addr)) == 0) continue;
       values[addr / 4] = rand32();
       apb_write(12'(addr), values[addr / 4], aborted);
     end
-    for (int addr = 12'h00C; addr < 12'h0D8; addr += 4) begin
+    for (int addr = 'h00C; addr < 'h0D8; addr += 4) begin
       if (apb_rw_mask(12'(addr)) == 0) continue;
       apb_read_check(12'(addr), values[addr / 4] & apb_rw_mask(12'(addr)), 1'b0);
     end
@@ -1154,7 +1166,7 @@ module erg_tb;
       apb_write(addr, rand32(), aborted);
       apb_read_check(addr, 32'h0, 1'b1);
     end
-    for (int addr = 12'h00C; addr < 12'h0D8; addr += 4) begin
+    for (int addr = 'h00C; addr < 'h0D8; addr += 4) begin
       if (apb_rw_mask(12'(addr)) == 0) continue;
       apb_read_check(12'(addr), values[addr / 4] & apb_rw_mask(12'(addr)), 1'b0);
     end
@@ -1293,7 +1305,7 @@ module erg_tb;
     if (status !== 18'h0) report($sformatf("MBIST status %05h before any run, expected 0", status));
     tap_check_tms_reset(1'b0);
     tap_check_tms_reset(1'b1);
-    foreach (fractions[i]) tap_check_trst_release(fractions[i], i % 2);
+    foreach (fractions[i]) tap_check_trst_release(fractions[i], i[0]);
     tap_load(IR_MBIST_STATUS);
     tap_status(status);
     if (status !== 18'h0) report($sformatf("MBIST status %05h after trst_n, expected 0", status));
@@ -1377,7 +1389,7 @@ module erg_tb;
     for (int e = 0; e < 6; e++) begin
       mbist_start();
       while (cycle_now() < bist_load_cycle + march_offset + element_middle[e]) @(negedge clk);
-      core_reset(e % 2);
+      core_reset(e[0]);
       release_cycle = cycle_now();
       mbist_wait_done(release_cycle - bist_load_cycle + 512 + MARCH_OPS, 60000,
                       $sformatf("rst_n in March element %0d", e));
@@ -1461,7 +1473,7 @@ module erg_tb;
 
     // rst_n alone in mid-traffic, in mid-pass
     start_background();
-    wait_cycles(2500 + rand_below(1500));
+    wait_cycles(2500 + int'(rand_below(1500)));
     reset_and_replay("rst_n in mid-traffic", 1'b0, 1'b1);
     stop_traffic();
 
@@ -1477,7 +1489,7 @@ module erg_tb;
       begin
         @(negedge rst_n);
         while (frames_since_reset < 2) @(negedge clk);
-        wait_cycles(rand_below(800));
+        wait_cycles(int'(rand_below(800)));
         apb_reset_then_access(1'b1);
       end
     join
@@ -1499,7 +1511,7 @@ module erg_tb;
         fork
           traffic_tap();
         join_none
-        wait_cycles(rand_below(800));
+        wait_cycles(int'(rand_below(800)));
         trst_n = 1'b0;
         trst_applied = 1'b1;
         #(2.0 * TCK_PERIOD);
@@ -1513,7 +1525,7 @@ module erg_tb;
 
     // all three together in mid-traffic; the geometry is written again before any frame
     start_background();
-    wait_cycles(2000 + rand_below(1500));
+    wait_cycles(2000 + int'(rand_below(1500)));
     fork
       core_reset(1'b1);
       begin
@@ -1536,13 +1548,12 @@ module erg_tb;
     replay_finish("all resets together", 1'b0);
 
     // rst_n in the fetch of a commit: the core must come back on the committed geometry
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k <= 12; k++) begin
       commit_geometry(1);
       write_geometry(0);
       apb_write(12'h008, 32'h1, aborted);
-      @(posedge clk);
-      wait_cycles(4 + 8 * k);
-      reset_and_replay($sformatf("rst_n %0d cycles into a fetch", 4 + 8 * k), 1'b0, 1'b1);
+      wait_cycles(k);
+      reset_and_replay($sformatf("rst_n %0d cycles after COMMIT", k), 1'b0, 1'b1);
     end
 
     // rst_n in every cycle of the fetch handshake
@@ -1579,6 +1590,60 @@ module erg_tb;
     // still renders the committed geometry
     commit_geometry(0);
     reset_and_replay("after the reset sweeps", 1'b0, 1'b0);
+  endtask
+
+  // PRESETN IN A FETCH
+  // presetn in the fetch of geometry 0 over geometry 1: the core must keep one of the two whole, never the reset
+  // bank. A BIST clearing starts a pass on the fetched copy without fetching again, so the feeds show which one it is.
+  task automatic replay_after_bist(input string where);
+    mbist_full(where);
+    replay_begin();
+    replay_frames(0);
+    drain(20000);
+    check_mode = CHECK_ORDER;
+  endtask
+
+  task automatic test_fetch_presetn();
+    bit aborted;
+    logic [31:0] status;
+    longint start;
+    int kept_old;
+    int took_new;
+
+    commit_geometry(1);
+    replay_after_bist("geometry 1");
+    replay_finish("geometry 1 after BIST", 1'b1);
+    for (int i = 0; i < CAPTURE_MAX; i++) replay_other[i] = replay_reference[i];
+    commit_geometry(0);
+    replay_after_bist("geometry 0");
+    replay_finish("geometry 0 after BIST", 1'b1);
+
+    kept_old = 0;
+    took_new = 0;
+    for (int k = 5; k <= 16; k++) begin
+      commit_geometry(1);
+      write_geometry(0);
+      apb_write(12'h008, 32'h1, aborted);
+      wait_cycles(k);
+      random_phase();
+      presetn = 1'b0;
+      #(4.0 * PCLK_PERIOD);
+      presetn = 1'b1;
+      start = cycle_now();
+      forever begin
+        apb_read(12'h004, status, aborted);
+        if (!aborted && status[1:0] == 2'b00) break;
+        if (cycle_now() - start > 3000) begin
+          report($sformatf("STATUS %08h %0d cycles after presetn in a fetch", status, cycle_now() - start));
+          break;
+        end
+      end
+      replay_after_bist($sformatf("presetn %0d cycles after COMMIT", k));
+      if (capture_matches(1'b0)) took_new++;
+      else if (capture_matches(1'b1)) kept_old++;
+      else report($sformatf("presetn %0d cycles after COMMIT: the feeds match neither the old nor the new geometry", k));
+    end
+    $display("presetn in a fetch: %0d kept the old geometry, %0d took the new one", kept_old, took_new);
   endtask
 
   // WORKLOAD
@@ -1657,6 +1722,7 @@ module erg_tb;
       "mbist_reset": test_mbist_reset();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "fetch_presetn": test_fetch_presetn();
       "workload":    test_workload();
       default:       report($sformatf("unknown test %s", name));
     endcase
