@@ -47,6 +47,8 @@ module erg_fetch
   );
 
   // HANDSHAKE
+  // The fetch after reset is repeated until one is accepted: right after the release the synchronizer shows fetch_ack
+  // low even where the APB side still holds it high from before the reset, so the first candidate can be discarded.
   // A request raised for a commit is withdrawn when the pending flag falls without fetch_ack, which only presetn does.
   // The APB side would otherwise serve it after its reset with the reset bank, and a fetch that presetn interrupts is
   // not to be retried.
@@ -82,7 +84,6 @@ module erg_fetch
         IDLE: begin
           if ((pending_sync || boot) && !ack_sync) begin
             fetch_req <= 1'b1;
-            boot <= 1'b0;
             for_commit <= !boot;
             withdraw_count <= '0;
             state <= REQUEST;
@@ -108,6 +109,9 @@ module erg_fetch
           if (!ack_sync) begin
             ack_lost <= 1'b1;
           end
+          if (accept) begin
+            boot <= 1'b0;
+          end
           if (check_count == 2'(CHECK_CYCLES - 1)) begin
             fetch_req <= 1'b0;
             state <= RELEASE;
@@ -115,7 +119,7 @@ module erg_fetch
         end
         RELEASE: begin
           if (!ack_sync) begin
-            first_fetch_ended <= 1'b1;
+            first_fetch_ended <= first_fetch_ended | !boot;
             state <= IDLE;
           end
         end
