@@ -24,6 +24,7 @@
     "rtl/erg_part.sv",
     "rtl/erg_recip.sv",
     "rtl/erg_reset_sync.sv",
+    "rtl/erg_slot_delay.sv",
     "rtl/erg_sram.sv",
     "rtl/erg_sync.sv",
     "rtl/erg_tap.sv",

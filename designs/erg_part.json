@@ -13,6 +13,7 @@
     "rtl/erg_pan.sv",
     "rtl/erg_part.sv",
     "rtl/erg_reset_sync.sv",
+    "rtl/erg_slot_delay.sv",
     "rtl/erg_sram.sv",
     "rtl/erg_upd_queue.sv",
     "rtl/erg_wall.sv"
