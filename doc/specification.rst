@@ -589,5 +589,13 @@ the insertion delay at most 5.1 ns. Macro clock pins are clocked early enough to
 Size
 ----
 
-The estimates are 27,000 cells per partition and 22,000 at the top, about 130,000 in all, with 16 macros of 0.15 mm2 each.
-The trial synthesis counts are recorded in the run records and the README.
+The estimates were 27,000 cells per partition and 22,000 at the top, about 130,000 in all, with 16 macros of 0.15 mm2
+each. The trial synthesis gives about 28,000 cells per partition (``ENGINES_PER_PART`` = 2; one engine gives about 16,000)
+and about 13,500 at the top, so about 126,000 in all. The top is smaller than estimated because its image-source unit
+computes one image at a time with iterative units. The run records and the README give the counts of each run.
+
+The partition's rows are sized from the placed cell area at 62%, with scan flip-flops of 64 um2 and about 4% of repair
+buffers, which gives a partition of 1,198 x 1,452 um and a die of 2,508 x 3,160 um (7.9 mm2), against about 6.9 mm2 in the
+first estimate and "about 6.5 mm2" in the requirements. The difference is the area per cell: the placed cells of a
+partition take about 0.66 mm2 (23 um2 a cell), which needs about 1.06 mm2 of rows at 62% beside the macros and their
+halos, where the first estimate assumed about 0.87 mm2.
