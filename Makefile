@@ -83,8 +83,8 @@ check-floorplan-selftest: build/erg_part/place.def
 	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
 
 # CONTINUOUS INTEGRATION
-# The function checks that CI runs at both levels; mutants join once every bench run passes
-SIGNOFF_FUNCTION ?= lock,design,bench
+# The function checks that CI runs at both levels
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 ci:
 	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) bash scripts/ci.sh

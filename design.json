@@ -86,8 +86,10 @@
       "+test=mbist_reset",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=fetch_presetn",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/erg_model.py",
