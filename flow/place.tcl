@@ -27,6 +27,40 @@ report_checks -path_delay max -from $launch -sort_by_slack -group_path_count 10 
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -format end -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+# LEGALITY OF MACROS AND SUPPLIES
+# The stage fails on a macro outside the die or over another one, and on a cell supply pin with no net.
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macro [$inst getName] lies outside the die"
+  }
+  if {![$inst isFixed]} { error "macro [$inst getName] is not fixed" }
+  lappend macros $inst
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} { continue }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} { error "$unconnected supply pins have no net" }
+puts "macros: [llength $macros] legal; supply pins: all connected"
+
 write_stage place
 # ABSTRACT
 # TopMetal1 holds only the supply straps, which are pins. The abstract's merged blockage over them
