@@ -6,7 +6,8 @@ by step and its budgets were recomputed from the kit's LEF, Liberty and SRAM dat
 failing case, and the specification now carries each fix. No target was relaxed.
 
 Each finding is covered by a run of the testbench (render, stall, apb, tap, mbist, resets, workload), by a sign-off check
-(``grid``, ``ir``, ``macros``, ``power``) or by the floorplan check script. None of them has run yet.
+(``grid``, ``ir``, ``macros``, ``power``) or by the floorplan check script. The status column gives the state of the
+bench runs and checks at the commit that the README names; the layout checks wait for a routed layout.
 
 
 First review
@@ -32,7 +33,7 @@ First review
        silent by design.
      - bench run workload, asserting that every used pair crossfades inside the window, and sign-off ``power`` over the
        window
-     - not yet run
+     - workload passes; the generator asserts the crossfades; power not run yet
    * - DR-2
      - high
      - A board host resets its TAP chain (five ``tck`` with ``tms`` high, or ``trst_n``) to read IDCODE while the block
@@ -41,7 +42,7 @@ First review
      - The end of a BIST run clears the memories only if a March has started since the last clearing.
      - bench run tap, with Test-Logic-Reset by ``tms`` and by ``trst_n`` during rendering and feeds equal to the model
        with no gap
-     - not yet run
+     - passes
    * - DR-3
      - high
      - ``fout_ready`` falls at feed 4 of frame N for 1,400 cycles. The next sweep overwrote the single hold bank, so feeds
@@ -50,7 +51,7 @@ First review
        until the previous hold banks have been taken, so a stall backs up to ``ain_ready``.
      - bench run stall, with ``fout_ready`` low for 1,400 and 5,000 cycles in mid-frame and every frame complete, in
        order and equal to the model
-     - not yet run
+     - passes
    * - DR-4
      - medium
      - Software commits geometry G and ``rst_n`` then pulses alone. The committed copy was kept in the core and reset, so
@@ -58,7 +59,7 @@ First review
      - The committed bank is in the ``pclk`` domain and only ``presetn`` resets it. The core fetches it at every commit
        and after every ``rst_n``.
      - bench run resets, with ``rst_n`` alone during a pass and during a commit and rendering resuming on G
-     - not yet run
+     - passes (resets, reset_sweep)
    * - DR-5
      - medium
      - ``rst_n`` pulses 2,000 cycles into a March. The core cleared the memories and rendered again with the intrusive
@@ -66,7 +67,7 @@ First review
      - MBIST_RUN reaches the core as a synchronized level. After ``rst_n`` with the level high the March restarts from
        its first element, and the clearing and the new pass wait until the level falls.
      - bench run mbist, with ``rst_n`` in each March element and during the clearing
-     - not yet run
+     - passes (mbist_reset)
    * - DR-6
      - high
      - The north-south TopMetal2 straps reached only the three taps they start at. The top's IR analysis sees a partition
@@ -76,7 +77,7 @@ First review
        TopMetal1, about 30 um each) that joins every strap to the taps. Its drop of about 0.3% and 0.45% fits the top's
        1.2%.
      - top sign-off ``grid`` and ``ir`` with the twelve taps as sources, drop recorded per rail
-     - not yet run
+     - open: the top is not routed, so grid and ir have not run
    * - DR-7
      - high
      - Rotated into columns, the macros' Metal4 supply stripes run east-west, parallel to the Metal5 straps. Metal4 and
@@ -84,7 +85,7 @@ First review
      - The macros are fed from the north-south TopMetal1 straps through TopVia1, Metal5 and Via4 stacks. The strap pitch
        over a macro crosses both the 38.8 um VDD! region at its pin edge and its four decoder stripes.
      - partition sign-off ``macros``, ``grid`` and ``ir``
-     - not yet run
+     - open: grid built and check_power_grid clean at the partition; macros, grid and ir not run
    * - DR-8
      - medium
      - The plan allowed 80 mW for the 16 macros. Their Liberty gives 68.9 pJ a read and 80.0 pJ a write at typical, so
@@ -93,7 +94,7 @@ First review
      - The estimate was redone from the Liberty energies and the memory schedule. The IR limit at virus power (1.6%) is
        split as 0.4% in a partition and 1.2% at the top.
      - sign-off ``power`` at both levels, against the estimate in the specification
-     - not yet run
+     - open: power not run
    * - DR-9
      - medium
      - A partition of 1,160 x 1,190 um holds 27,000 cells at 62% only below 17.9 um2 a cell, while the requirement's own
@@ -103,7 +104,7 @@ First review
        synthesis at 62% and 66%, about 1,200 x 1,245 um a partition and 6.9 mm2 in all, and is reported against the
        requirement's 6.5 mm2.
      - floorplan check script (utilization, halos, channels) on every landing
-     - not yet written
+     - passes at placement
    * - DR-10
      - medium
      - Updates were applied after the sweep, so about eleven per engine arrived during each sweep while the registered
@@ -113,7 +114,7 @@ First review
        entries. The window has since moved ahead of the sweep (OWN-1).
      - bench run workload, with the pass length as a figure and an assertion that no update is lost, duplicated or
        reordered under backpressure
-     - not yet run
+     - passes; pass of 31,252 cycles
 
 
 Second review
@@ -138,7 +139,7 @@ The revised plan was reviewed a second time, which gave five more cases.
        crossfade.
      - The update copies the filter state of the active slot into the slot it writes.
      - bench run render, with moving sources and feeds equal to the model through every crossfade
-     - not yet run
+     - passes
    * - SR-2
      - high
      - The core read the committed geometry while a COMMIT write could change it or ``presetn`` could reset it, so a
@@ -146,7 +147,7 @@ The revised plan was reviewed a second time, which gave five more cases.
      - Every fetch is a four-phase handshake that freezes the bank, and a COMMIT write during it is held with ``pready``
        low. A fetch during which ``presetn`` occurred is discarded.
      - bench run apb (COMMIT during a fetch) and bench run resets (``presetn`` in each cycle of a fetch)
-     - not yet run
+     - passes (fetch_presetn)
    * - SR-3
      - high
      - On BIST entry the core either waited for the output to drain, which hangs while ``fout_ready`` stays low, or
@@ -154,7 +155,7 @@ The revised plan was reviewed a second time, which gave five more cases.
      - Only the running sweep and update window are finished. An offered feed stays valid until taken, and neither audio
        port is waited for.
      - bench run mbist, entering BIST with ``fout_ready`` low and a feed offered, and with a frame partly accepted
-     - not yet run
+     - passes
    * - SR-4
      - medium
      - A release synchronizer on ``trst_n`` made the TAP ignore the first two ``tck`` edges after the release, so a host
@@ -162,7 +163,7 @@ The revised plan was reviewed a second time, which gave five more cases.
      - ``trst_n`` resets the TAP directly. The host holds ``tms`` at 1 around the release, so the controller stays in
        Test-Logic-Reset whichever edge first sees it released.
      - bench run tap, releasing ``trst_n`` in each phase of ``tck`` and loading an instruction from the first edge
-     - not yet run
+     - passes
    * - SR-5
      - high
      - MBIST_RUN was loaded a second time and the next status scan returned the pass of the previous run before the new
@@ -170,13 +171,13 @@ The revised plan was reviewed a second time, which gave five more cases.
      - Loading MBIST_RUN clears done, and done is set only after the TAP has seen the core's done level low since the
        load.
      - bench run mbist, with two runs in a row and the status scanned from the first cycle after the second load
-     - not yet run
+     - passes
 
 
 Specification work
 ------------------
 
-Two more faults came up while the specification was written.
+Two faults came up while the specification was written, and two more when the testbench first ran on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +196,26 @@ Two more faults came up while the specification was written.
      - The image-source unit works in batches of 78 images locked to the frames. The window comes before the sweep and
        applies only the updates queued before ``frame_start``. A pass takes 24 frames.
      - bench run render, equal to the model across passes, and bench run workload, with a pass of 24 frames
-     - not yet run
+     - passes
    * - OWN-2
      - medium
      - A clearing left the old pass's updates in the queues. They could meet pairs that the new pass had set fading and
        stall the image-source unit.
      - A clearing empties the update queues.
      - bench run mbist (end of a run with updates queued) and bench run resets (``rst_n`` with updates queued)
-     - not yet run
+     - passes
+   * - OWN-3
+     - high
+     - A batch brings ten updates to one engine. The partition dropped ``upd_ready`` at three free entries, so with ten
+       queued the last updates of a batch missed the next window, and every case differed from the model from frame 2.
+     - ``upd_ready`` stays high down to two free entries, since at most one update is in flight to a partition.
+     - bench runs render, stall and workload, equal to the model
+     - passes
+   * - OWN-4
+     - medium
+     - ``rst_n`` a few cycles after a COMMIT. After the release the core's synchronizer showed ``fetch_ack`` low while
+       the APB side still held it high, so the core captured, saw the acknowledge fall and discarded the candidate. The
+       fetch after reset was not repeated, and the block rendered the reset geometry.
+     - The fetch after ``rst_n`` is repeated until one is accepted.
+     - bench run reset_sweep, with ``rst_n`` at 13 offsets into a fetch
+     - passes

@@ -40,13 +40,13 @@ Units, one module per file:
 Clocks, resets and modes
 ------------------------
 
-======  =======  ======  ===============================================================================
-Clock   Port     Period  Domain
-======  =======  ======  ===============================================================================
-core    ``clk``  8 ns    engines, accumulators, image-source unit, mixer, audio ports, BIST, fetch side
-APB     ``pclk`` 20 ns   APB registers, staged and committed geometry; asynchronous to ``clk``
-TAP     ``tck``  50 ns   TAP controller, instruction and data registers; asynchronous to ``clk``
-======  =======  ======  ===============================================================================
+=====  ========  ======  ===============================================================================
+Clock  Port      Period  Domain
+=====  ========  ======  ===============================================================================
+core   ``clk``   8 ns    engines, accumulators, image-source unit, mixer, audio ports, BIST, fetch side
+APB    ``pclk``  20 ns   APB registers, staged and committed geometry; asynchronous to ``clk``
+TAP    ``tck``   50 ns   TAP controller, instruction and data registers; asynchronous to ``clk``
+=====  ========  ======  ===============================================================================
 
 Every reset is active low and asserted asynchronously. ``rst_n`` and ``presetn`` are released through ``erg_reset_sync``
 in their own domain, two clock edges after the pin rises. ``trst_n`` resets the TAP controller and its registers directly,
@@ -56,18 +56,18 @@ Test-Logic-Reset whichever edge sees the release first.
 
 Minimum lengths, which the testbench applies:
 
-==========  ==============  =================================================================================================
-Reset       Minimum length  What it clears
-==========  ==============  =================================================================================================
-``rst_n``   4 ``clk``       every core register: frame buffers, mixer bank, update senders and queues, engine and
-            cycles (32 ns)  accumulator state, the fetched geometry, the image-source unit, the BIST controller. After
-                            release the partitions clear their memories (512 cycles), the core fetches the committed
-                            geometry and the image-source unit runs a pass.
-``presetn`` 4 ``pclk``      staged and committed geometry (to their reset values), pending commit, the APB side of the
-            cycles (80 ns)  fetch handshake. The core keeps its fetched copy and goes on rendering.
-``trst_n``  2 ``tck``       TAP controller (to Test-Logic-Reset), instruction register (IDCODE), status register. The BIST
-            cycles (100 ns) run level falls, with the consequences given under memory BIST.
-==========  ==============  =================================================================================================
+===========  ================  ===============================================================================================
+Reset        Minimum length    What it clears
+===========  ================  ===============================================================================================
+``rst_n``    4 ``clk``         every core register: frame buffers, mixer bank, update senders and queues, engine and
+             cycles (32 ns)    accumulator state, the fetched geometry, the image-source unit, the BIST controller. After
+                               release the partitions clear their memories (512 cycles), the core fetches the committed
+                               geometry and the image-source unit runs a pass.
+``presetn``  4 ``pclk``        staged and committed geometry (to their reset values), pending commit, the APB side of the
+             cycles (80 ns)    fetch handshake. The core keeps its fetched copy and goes on rendering.
+``trst_n``   2 ``tck``         TAP controller (to Test-Logic-Reset), instruction register (IDCODE), status register. The BIST
+             cycles (100 ns)   run level falls, with the consequences given under memory BIST.
+===========  ================  ===============================================================================================
 
 The lengths exceed what the synchronizers and the handshakes between domains need, because each reset clears its own side of
 every handshake, and each handshake is a four-phase one that recovers once the other side sees the level it expects.
