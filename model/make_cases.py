@@ -206,11 +206,13 @@ def render_geometry():
 
 
 def render_geometry_moved():
+    # Lx has bit 3 clear, unlike the other rooms. Source 4 lies far beyond the x = 0 wall, so its image (-5, 0, 0)
+    # takes 1,030 samples and reaches past the start of the delay line; it must stay silent.
     return erg.Geometry(
-        room=(620, 540, 300),
+        room=(612, 540, 300),
         listener=(320, 260, 140),
         source=[(120, 420, 80), (128, 430, 90), (580, 480, 200), (570, 470, 210),
-                (500, 60, 120), (510, 50, 110), (120, 90, 240), (200, 350, 100)],
+                (30220, 60, 120), (510, 50, 110), (120, 90, 240), (200, 350, 100)],
         beta=[200, 240, 210, 230, 220, 180],
         damp=[6, 1, 5, 2, 3, 9],
         mix_shift=2)
