@@ -284,8 +284,9 @@ module erg_tb;
   bit          fout_pending = 1'b0;
   logic [27:0] fout_pending_word;
 
+  // with test_mode high the reset synchronizers follow the pin, so there is no release delay to allow for
   always @(posedge clk) begin
-    if (!rst_n || rst_edges < 2) begin
+    if (!rst_n || (rst_edges < 2 && test_mode !== 1'b1)) begin
       if (rst_applied && fout_valid !== 1'b0)
         report($sformatf("fout_valid is %b during rst_n or before its synchronized release", fout_valid));
       if (rst_applied && ain_ready !== 1'b0)
@@ -1106,8 +1107,32 @@ module erg_tb;
     run_case();
   endtask
 
+  // MBIST_RUN replaced by BYPASS right after a frame_start, in mid-batch and long before the sweep ends, so no March
+  // starts: the image-source unit only pauses with images in flight, and the feeds must match the model.
+  localparam int CANCEL_FIRST = 10;
+  localparam int CANCEL_LAST = 13;
+
+  task automatic cancel_bist_runs();
+    for (int f = CANCEL_FIRST; f <= CANCEL_LAST; f++) begin
+      while (!(frames_closed == f && frame_open) && !case_done) @(posedge clk);
+      if (case_done) begin
+        report($sformatf("the render case ended before frame %0d, where MBIST_RUN is cancelled", f));
+        return;
+      end
+      // the frame waited for a free buffer, so its first sample was taken just after a frame_start
+      if (frame_first_cycle[f] - frame_offer_cycle[f] < 200)
+        report($sformatf("frame %0d was taken %0d cycles after it was offered, so no frame_start was just issued", f,
+                         frame_first_cycle[f] - frame_offer_cycle[f]));
+      tap_load(IR_MBIST_RUN);
+      tap_load(IR_BYPASS);
+    end
+  endtask
+
   task automatic test_render();
-    run_model_case("render");
+    fork
+      run_model_case("render");
+      cancel_bist_runs();
+    join
   endtask
 
   // random fout_ready, two long stalls in mid-frame, gaps on ain
@@ -1590,6 +1615,12 @@ module erg_tb;
     // still renders the committed geometry
     commit_geometry(0);
     reset_and_replay("after the reset sweeps", 1'b0, 1'b0);
+
+    // test mode bypasses the reset synchronizers; rendering must be the same
+    test_mode = 1'b1;
+    reset_and_replay("rst_n with test_mode high", 1'b0, 1'b0);
+    test_mode = 1'b0;
+    reset_and_replay("rst_n after test_mode", 1'b0, 1'b1);
   endtask
 
   // PRESETN IN A FETCH
