@@ -61,6 +61,14 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # The partition's abstract is written by its placement
 build/erg_part/erg_part.lef: build/erg_part/place.odb ;
 
+# CLOCK TREE AND ROUTING
+# The partition alone goes on from placement. Its routing stages run on 8 threads.
+ROUTE_STAGES := cts
+stage_inputs_cts = build/$(1)/place.odb $(call sdc,$(1)) flow/corners.tcl
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,erg_part,$(stage))))
+
+cts-erg_part: build/erg_part/cts.odb
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -93,4 +101,4 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
-        $(foreach level,$(LEVELS),synth-$(level) place-$(level))
+        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part
