@@ -63,14 +63,19 @@ build/erg_part/erg_part.lef: build/erg_part/place.odb ;
 
 # CLOCK TREE AND ROUTING
 # The partition alone goes on from placement. Its routing stages run on 8 threads.
-ROUTE_STAGES := cts grt
+ROUTE_STAGES := cts grt drt
 stage_inputs_cts = build/$(1)/place.odb $(call sdc,$(1)) flow/corners.tcl
 stage_inputs_grt = build/$(1)/cts.odb $(call sdc,$(1)) flow/corners.tcl
+stage_inputs_drt = build/$(1)/grt.odb $(call sdc,$(1)) flow/corners.tcl
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,erg_part,$(stage))))
-build/erg_part/grt.odb: THREADS := 8
+build/erg_part/grt.odb build/erg_part/drt.odb: THREADS := 8
+
+# The routed layout goes where the sign-off configuration looks for it
+build/erg_part/final.odb build/erg_part/final.def: build/erg_part/drt.odb ;
 
 cts-erg_part: build/erg_part/cts.odb
 grt-erg_part: build/erg_part/grt.odb
+route-erg_part: build/erg_part/final.def
 
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
@@ -104,4 +109,4 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
-        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part
+        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part
