@@ -77,6 +77,20 @@ cts-erg_part: build/erg_part/cts.odb
 grt-erg_part: build/erg_part/grt.odb
 route-erg_part: build/erg_part/final.def
 
+# LAYOUT STREAM
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+STREAM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+STREAM_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+
+build/erg_part/final.gds: build/erg_part/final.def flow/gds.py
+	@/usr/bin/time -f "erg_part gds: %e s, %M kB" \
+	  $(call run_gds,$<,$(STREAM_LEFS),$(STREAM_CELLS),$(PLATFORM)/sg13g2.map,$@) || (rm -f $@; tail $(@D)/gds.log; false)
+	@tail -1 $(@D)/gds.log
+
+final-erg_part: build/erg_part/final.gds
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -109,4 +123,4 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
-        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part
+        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part
