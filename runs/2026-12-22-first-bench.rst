@@ -63,5 +63,14 @@ partition synchronizer first stage     not reachable: the partition's reset rele
                                        the image-source unit until the clearing ends
 =====================================  =========================================================================================
 
-The partition's survivors (the hold bank, the reset synchronizer's second stage and the flush flag without reset, the pair
-counter bit 8) have not been worked on yet.
+None of the partition's four survivors reaches the block's ports, so no test was added for them:
+
+* the hold bank without reset: every sweep's flush loads all 16 entries before the mixer may read them;
+* the partition reset synchronizer's second stage without reset: its first stage is reset, so the partition enters reset
+  at most one edge late, while every top register that reads it is in reset too;
+* the pair counter's bit 8 stuck at 0: it only adds slot reads in the drain pairs 256 to 261, whose data nothing uses;
+* the accumulator's flush flag without reset: it copies a reset register, and at that first edge all it drives is reset or
+  cleared.
+
+Only a bench of ``erg_part`` alone, which checks ``feed_sum`` right after reset, could tell the first two apart; it is not
+written.
