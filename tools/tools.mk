@@ -15,6 +15,11 @@ PNR := laypnr
 run_stage = env LEVEL=$(1) SDC=$(3) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS) \
             -log build/$(1)/$(2).log flow/$(2).tcl > /dev/null
 
+# Partition views, one session each: VIEW is abstract or a corner
+# $(call run_view,LEVEL,VIEW,SDC)
+run_view = env LEVEL=$(1) SDC=$(3) VIEW=$(2) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS) \
+           -log build/$(1)/views/$(2).log flow/views.tcl > /dev/null
+
 # Pictures: laypnr draws none, so OpenROAD reads the stage's DEF off screen
 VIEWER := openroad
 # $(call run_picture,LEVEL,STAGE,IMAGE)
