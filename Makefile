@@ -27,7 +27,7 @@ define update_sum
 endef
 
 FLOW_COMMON := flow/setup.tcl
-stage_inputs_floorplan = build/$(1)/synth.v $(call sdc,$(1)) $(if $(filter erg,$(1)),build/erg_part/erg_part.lef)
+stage_inputs_floorplan = build/$(1)/synth.v $(call sdc,$(1)) $(if $(filter erg,$(1)),build/erg_part/views/erg_part.lef)
 stage_inputs_scan_replace = build/$(1)/floorplan.odb
 stage_inputs_pdn = build/$(1)/scan_replace.odb $(if $(filter erg,$(1)),flow/top_power.tcl)
 stage_inputs_place = build/$(1)/pdn.odb $(call sdc,$(1))
@@ -91,6 +91,33 @@ build/erg_part/final.gds: build/erg_part/final.def flow/gds.py
 
 final-erg_part: build/erg_part/final.gds
 
+# PARTITION VIEWS
+# Abstract, layout and a timing view a corner, taken from the routed partition. Every view is written in
+# a session of its own, from constraints without the input driver, which the model would otherwise
+# count into every arc.
+VIEWS := build/erg_part/views
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := build/erg_part/final.odb $(VIEWS)/erg_part.sdc flow/views.tcl $(FLOW_COMMON) flow/erg_part.cfg.tcl
+
+$(VIEWS)/erg_part.sdc: $(call sdc,erg_part)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+build/erg_part/views.sum: $(VIEW_INPUTS) FORCE
+	$(call update_sum,$@,$(VIEW_INPUTS))
+
+$(VIEWS)/erg_part.lef: build/erg_part/views.sum
+	@/usr/bin/time -f "erg_part abstract: %e s, %M kB" $(call run_view,erg_part,abstract,$(VIEWS)/erg_part.sdc)
+
+$(VIEWS)/erg_part_%.lib: build/erg_part/views.sum
+	@/usr/bin/time -f "erg_part $* view: %e s, %M kB" $(call run_view,erg_part,$*,$(VIEWS)/erg_part.sdc)
+	@grep -E '^worst slack' $(VIEWS)/$*.log
+
+$(VIEWS)/erg_part.gds: build/erg_part/final.gds
+	cp $< $@
+
+views-erg_part: $(VIEWS)/erg_part.lef $(VIEWS)/erg_part.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/erg_part_$(corner).lib)
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -123,4 +150,5 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
-        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part
+        $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
+        views-erg_part

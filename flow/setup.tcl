@@ -12,8 +12,9 @@ proc read_views {} {
   read_lef $platform_lef/sg13g2_tech.lef
   read_lef $platform_lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/$sram.lef
+  # the top is placed around the routed partition's abstract
   if {$level eq "erg"} {
-    read_lef build/erg_part/erg_part.lef
+    read_lef build/erg_part/views/erg_part.lef
   }
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
