@@ -8,10 +8,7 @@ set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # PORT BUFFERS
-# Every port that switches needs a buffer of its own. Placement buffered the inputs but left the
-# registered outputs, and the reset, which reaches a mux and a register directly.
-buffer_ports -outputs
-insert_buffer -net rst_n -buffer_cell sg13g2_buf_2 -buffer_name rst_n_buffer -net_name rst_n_buffered
+buffer_bare_ports
 detailed_placement
 
 # MEMORY CLOCK PINS

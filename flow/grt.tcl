@@ -23,9 +23,13 @@ estimate_parasitics -global_routing
 report_timing_summary grt_routed
 
 # TIMING REPAIR
+# Slew is repaired with a margin, and long wires are cut, since the sign-off extraction reads long
+# wires slower than the global routes do
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 400
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -verbose
 
