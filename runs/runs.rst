@@ -1,0 +1,17 @@
+Runs
+====
+
+Setup figures are at the slow corner and hold at the fast corner, in ns. Placement figures are with ideal clocks and
+estimated wires; routed figures are from extracted parasitics. Area is the standard-cell area in um2, macros left out. A
+record describes each run that decided something.
+
+==========  ========  ==========  ==============  ========  ========  =======  =============  =====  ========  ===================================
+Run         Commit    Level       Stage reached   WNS       TNS       Hold     Overflow       DRC    Area      Record
+==========  ========  ==========  ==============  ========  ========  =======  =============  =====  ========  ===================================
+P1          a1c48bf   erg_part    placement       +0.199    0         n/a      n/a            n/a    655,805   2026-12-22-trial-placement
+P1          a1c48bf   erg         placement       -0.409    -1.762    n/a      n/a            n/a    n/a       2026-12-22-trial-placement
+P2          2c3097b   erg         placement       +1.231    0         n/a      n/a            n/a    n/a       2026-12-22-trial-placement
+B1          5806850   erg         bench           n/a       n/a       n/a      n/a            n/a    n/a       2026-12-22-first-bench
+B2          5bfa8be   erg         bench           n/a       n/a       n/a      n/a            n/a    n/a       2026-12-22-first-bench
+R1          fa1eaf8   erg_part    sign-off        +0.244    0         +0.074   1 track        0      676,343   2026-12-22-partition-routed
+==========  ========  ==========  ==============  ========  ========  =======  =============  =====  ========  ===================================
