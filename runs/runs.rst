@@ -13,5 +13,6 @@ P1          a1c48bf   erg         placement       -0.409    -1.762    n/a      n
 P2          2c3097b   erg         placement       +1.231    0         n/a      n/a            n/a    n/a       2026-12-22-trial-placement
 B1          5806850   erg         bench           n/a       n/a       n/a      n/a            n/a    n/a       2026-12-22-first-bench
 B2          5bfa8be   erg         bench           n/a       n/a       n/a      n/a            n/a    n/a       2026-12-22-first-bench
+P3          fa1eaf8   erg         placement       +0.346    0         n/a      n/a            n/a    n/a       (this table)
 R1          fa1eaf8   erg_part    sign-off        +0.244    0         +0.074   1 track        0      676,343   2026-12-22-partition-routed
 ==========  ========  ==========  ==============  ========  ========  =======  =============  =====  ========  ===================================
