@@ -378,7 +378,8 @@ can see a ``fetch_ack`` left high from before its reset and discard its first ca
 first ``frame_start`` after ``rst_n`` waits for that fetch.
 
 No commit is lost. A COMMIT write in the ``pclk`` cycle in which the bank would freeze completes first, and the freeze and
-the fetch follow, so the fetch takes the new bank. A COMMIT write of 0 is never held. A read of COMMIT returns 0.
+the fetch follow, so the fetch takes the new bank. Every write to COMMIT waits while the bank is frozen, a write of 0
+included, which then does nothing. A read of COMMIT returns 0.
 
 
 Image-source unit
