@@ -291,7 +291,8 @@ Ports and protocol
 ~~~~~~~~~~~~~~~~~~
 
 Every input is registered on entry and every output is driven from a register. The top drives every partition input from a
-register and registers every partition output on entry. Latencies below count edges of ``clk`` between the top's registers.
+register and registers every partition output on entry. The timing budgets at the partition's ports follow from this
+boundary and the spine's wire lengths, and are derived in the note "Partition port budgets". Latencies below count edges of ``clk`` between the top's registers.
 
 * ``frame_start`` is a one-cycle pulse that the top issues only while ``frame_done`` is high from all partitions.
   ``frame_sample0`` and ``frame_sample1`` (stored samples of sources 2p and 2p+1) are valid in the same cycle.
