@@ -61,6 +61,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # The partition's abstract is written by its placement
 build/erg_part/erg_part.lef: build/erg_part/place.odb ;
 
+# SCAN CHAINS
+# Stitched on the placed partition, outside the stage chain for now
+stage_inputs_scan_stitch = build/$(1)/place.odb
+$(eval $(call stage_rules,erg_part,scan_stitch))
+build/erg_part/scan_stitch.v build/erg_part/scan_chains.tsv: build/erg_part/scan_stitch.odb ;
+
+scan-erg_part: build/erg_part/scan_stitch.odb
+
+.PHONY: scan-erg_part
+
 # CLOCK TREE AND ROUTING
 # The partition alone goes on from placement. Its routing stages run on 8 threads.
 ROUTE_STAGES := cts grt drt
