@@ -35,3 +35,10 @@ GDS_MERGE := klayout
 # $(call run_gds,DEF,LEFS,CELL_GDS,LAYER_MAP,GDS)
 run_gds = $(GDS_MERGE) -zz -rd design=$(1) -rd lefs="$(2)" -rd cells="$(3)" -rd layer_map=$(4) -rd out=$(5) \
           -r flow/gds.py > $(dir $(5))gds.log 2>&1
+
+# Scan shift: Yosys turns the kit's Liberty into cell models, poppy builds the bench with Verilator's options
+CELL_READER := yosys
+SIM_VERILATE := poppy verilate
+# $(call run_scan_shift,ARGUMENTS,LOG)
+run_scan_shift = python3 scripts/scan_shift.py --cell-reader "$(CELL_READER)" --verilate "$(SIM_VERILATE)" \
+                 --threads $(THREADS) $(1) > $(2) 2>&1
