@@ -69,7 +69,23 @@ build/erg_part/scan_stitch.v build/erg_part/scan_chains.tsv: build/erg_part/scan
 
 scan-erg_part: build/erg_part/scan_stitch.odb
 
-.PHONY: scan-erg_part
+# A random pattern through every chain of the stitched netlist in shift mode, at the typical corner's
+# cell functions. The self-test ties one scan input low and must see the check fail.
+SCAN_SHIFT_ARGS = --netlist build/erg_part/scan_stitch.v --chains build/erg_part/scan_chains.tsv \
+  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --macro-liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
+  --model tb/models/sg13g2_slgcp_1.sv --bench tb/scan/scan_shift_tb.sv
+
+scan-shift-erg_part: build/erg_part/scan_stitch.odb
+	@$(call run_scan_shift,$(SCAN_SHIFT_ARGS) --work build/erg_part/scan_shift,build/erg_part/scan_shift.log) \
+	  || (tail -20 build/erg_part/scan_shift.log; false)
+	@tail -6 build/erg_part/scan_shift.log
+
+scan-shift-selftest-erg_part: build/erg_part/scan_stitch.odb
+	@if $(call run_scan_shift,$(SCAN_SHIFT_ARGS) --work build/erg_part/scan_shift_broken --break 2,build/erg_part/scan_shift_broken.log); then \
+	  echo "selftest FAILED: a broken chain passed"; exit 1; else tail -7 build/erg_part/scan_shift_broken.log; echo "selftest passed: the broken chain was caught"; fi
+
+.PHONY: scan-erg_part scan-shift-erg_part scan-shift-selftest-erg_part
 
 # CLOCK TREE AND ROUTING
 # The partition alone goes on from placement. Its routing stages run on 8 threads.
