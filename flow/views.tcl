@@ -19,23 +19,71 @@ if {$view ne "abstract"} {
 read_db $build/final.odb
 
 # ABSTRACT
-# TopMetal1 holds only the supply straps, which are pins. The merged blockage over them is dropped
-# so that the top's TopVia2 arrays and TopMetal1 wires meet pins alone.
+# The abstract is trimmed in two ways. TopMetal1 holds only the supply straps, which are pins, so the
+# merged blockage over them is dropped and the top's TopVia2 arrays and TopMetal1 wires meet pins alone.
+# The blockage also covers the partition's own wire where it leaves each pin, which the router took for
+# another net's metal beside the top's wire on that pin. Only the pin's own net can lie closer to the
+# pin than the layer's spacing, so the blockage is cleared that far around every pin.
+proc subtract {rect hole} {
+  lassign $rect x0 y0 x1 y1
+  lassign $hole a0 b0 a1 b1
+  if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} { return [list $rect] }
+  set pieces {}
+  if {$b0 > $y0} { lappend pieces [list $x0 $y0 $x1 $b0] }
+  if {$b1 < $y1} { lappend pieces [list $x0 $b1 $x1 $y1] }
+  set low [expr {max($y0, $b0)}]
+  set high [expr {min($y1, $b1)}]
+  if {$a0 > $x0} { lappend pieces [list $x0 $low $a0 $high] }
+  if {$a1 < $x1} { lappend pieces [list $a1 $low $x1 $high] }
+  return $pieces
+}
+
 if {$view eq "abstract"} {
   write_abstract_lef $views/$level.raw.lef
   set in [open $views/$level.raw.lef]
-  set out [open $views/$level.lef w]
+  set lines [split [read $in] "\n"]
+  close $in
+
+  # pin shapes, widened by the layer's spacing
+  set tech [[ord::get_db] getTech]
+  set pin ""
   set layer ""
+  array set windows {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { continue }
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} { set pin ""; continue }
+    if {$pin eq ""} { continue }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      set spacing [dbu [[$tech findLayer $layer] getSpacing]]
+      lappend windows($layer) [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+  }
+
+  set out [open $views/$level.lef w]
   set in_obs 0
-  while {[gets $in line] >= 0} {
+  set layer ""
+  set cleared 0
+  foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
-    if {$in_obs && $layer eq "TopMetal1" && ![regexp {^\s*END\s*$} $line]} { continue }
     if {[regexp {^\s*END\s*$} $line]} { set in_obs 0; set layer "" }
+    if {$in_obs && $layer eq "TopMetal1" && ![regexp {^\s*END\s*$} $line]} { continue }
+    if {$in_obs && [info exists windows($layer)] && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]} {
+      set pieces [list [list $x0 $y0 $x1 $y1]]
+      foreach window $windows($layer) {
+        set pieces [concat {*}[lmap piece $pieces {subtract $piece $window}]]
+      }
+      if {$pieces ne [list [list $x0 $y0 $x1 $y1]]} { incr cleared }
+      foreach piece $pieces {
+        puts $out "${indent}RECT [format {%.3f %.3f %.3f %.3f} {*}$piece] ;"
+      }
+      continue
+    }
     puts $out $line
   }
-  close $in
   close $out
+  puts "abstract: blockage cleared around pins in $cleared shapes"
 } else {
   # TIMING VIEW
   # Routed parasitics and a propagated clock, so that the model carries the partition's own tree
