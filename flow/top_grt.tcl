@@ -37,6 +37,8 @@ foreach part [$block getInsts] {
   }
 }
 puts "partition antenna diodes: $diodes"
+# A diode that abutted its gate was joined to it in a ring of Metal1, so each keeps a site to either side
+set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
 detailed_placement
 global_connect
 
@@ -58,8 +60,10 @@ estimate_parasitics -global_routing
 report_corners top_grt_routed
 
 # TIMING REPAIR
+# Wires are left at the library's longest length: cut at 400 um, as in the partition, the paths
+# from scan_en across the die to the APB registers came out 0.4 ns late
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
