@@ -146,15 +146,30 @@ views-erg_part: $(VIEWS)/erg_part.lef $(VIEWS)/erg_part.gds $(foreach corner,$(V
 
 # TOP CLOCK TREE AND ROUTING
 # The top goes on from placement, timing the partitions by their views at slow and fast, on 8 threads
-TOP_STAGES := top_cts top_grt
+TOP_STAGES := top_cts top_grt top_drt
 TOP_TIMING := $(call sdc,erg) flow/top_corners.tcl $(VIEWS)/erg_part_slow.lib $(VIEWS)/erg_part_fast.lib
 stage_inputs_top_cts = build/$(1)/place.odb $(TOP_TIMING)
 stage_inputs_top_grt = build/$(1)/top_cts.odb $(TOP_TIMING)
+stage_inputs_top_drt = build/$(1)/top_grt.odb $(TOP_TIMING)
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,erg,$(stage))))
 $(foreach stage,$(TOP_STAGES),build/erg/$(stage).odb): THREADS := 8
 
+build/erg/final.odb build/erg/final.def: build/erg/top_drt.odb ;
+
 cts-erg: build/erg/top_cts.odb
 grt-erg: build/erg/top_grt.odb
+route-erg: build/erg/final.def
+
+# The top's stream takes the partitions' layout from the partition's own GDS
+TOP_STREAM_LEFS := $(STREAM_LEFS) $(VIEWS)/erg_part.lef
+TOP_STREAM_CELLS := $(STREAM_CELLS) $(VIEWS)/erg_part.gds
+
+build/erg/final.gds: build/erg/final.def $(VIEWS)/erg_part.lef $(VIEWS)/erg_part.gds flow/gds.py
+	@/usr/bin/time -f "erg gds: %e s, %M kB" \
+	  $(call run_gds,$<,$(TOP_STREAM_LEFS),$(TOP_STREAM_CELLS),$(PLATFORM)/sg13g2.map,$@) || (rm -f $@; tail $(@D)/gds.log; false)
+	@tail -1 $(@D)/gds.log
+
+final-erg: build/erg/final.gds
 
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
@@ -189,4 +204,4 @@ tool-versions:
 
 .PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
-        views-erg_part cts-erg grt-erg
+        views-erg_part cts-erg grt-erg route-erg final-erg
