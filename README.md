@@ -10,34 +10,34 @@ block is built in IHP SG13G2 for 125 MHz at the slow corner, with an APB port an
 ![The top level after placement: four partitions around the spine, the keep-out in the east arm](doc/images/erg_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size with all 16 macros, and the testbench passes
-every run on the RTL. The partition `erg_part` is routed, streamed to GDS and has had a whole sign-off run with three items
-open; the top `erg` stops at placement. The figures below come from commit fa1eaf8 (runs P3 and R1 in
-[runs/runs.rst](runs/runs.rst)) unless the row says otherwise.
+every run on the RTL. The partition `erg_part` is routed, streamed to GDS and has had a whole sign-off run with two items
+open (scan stitching and the run record); the top `erg` is routed too but has had no whole sign-off run. The figures below
+come from runs P3 (commit fa1eaf8) and R2 (commit 77f53df) in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.24 ns uncertainty | 8 ns | partition routed setup slack +0.244 ns, hold +0.074 ns (every mode and corner); top placed +0.346 ns | R1, P3 |
-| Frame interval (`bench_frame_cycles`) | at most 1,302 cycles | 1,302 | R1, bench run workload |
-| Latency (`bench_latency_cycles`) | at most 2,604 cycles | 1,160 | R1 |
-| Image-source pass | about 23 frames | 24 frames, 31,252 cycles | R1 |
-| Cells per partition | about 27,000 | 27,401 synthesized, 34,054 placed after scan, tree and repair | P3, R1 |
+| Core clock, slow corner, 5% OCV, 0.24 ns uncertainty | 8 ns | partition routed setup slack +0.201 ns, hold +0.088 ns (every mode and corner); top placed +0.346 ns | R2, P3 |
+| Frame interval (`bench_frame_cycles`) | at most 1,302 cycles | 1,302 | R2, bench run workload |
+| Latency (`bench_latency_cycles`) | at most 2,604 cycles | 1,160 | R2 |
+| Image-source pass | about 23 frames | 24 frames, 31,252 cycles | R2 |
+| Cells per partition | about 27,000 | 27,401 synthesized, 35,106 placed after scan, tree, port buffers and repair | P3, R2 |
 | Cells at the top | about 22,000 | 13,452 synthesized | P3 |
 | Cells in all | about 130,000 | 123,056 synthesized | P3 |
 | Area as placed | about 6.5 mm2 | 7.9 mm2 (die 2,508 x 3,160 um) | P3 |
 | Utilization, partition and top | 62%, 66% | 62.2%, 66.1% of the rows | P3, floorplan check |
 | Channels between partitions | at most 30 um | at most 26.5 um | P3 |
 | Keep-out 120 x 120 um, no cells or metal below TopMetal2 | | holds | P3 |
-| Core skew, insertion delay | 0.6 ns, 5.1 ns over both levels | partition alone 0.092 ns, 1.31 ns; top not built | R1 |
-| Hold buffers | under 2% of cell area | partition 1.12% | R1 |
-| Static IR drop at the virus power | 0.4% partition, 1.2% top | partition 0.066% (0.79 mV); top not routed | R1 |
-| Virus power, typical corner | estimate about 235 mW | 68.4 mW a partition (26.7 mW of it macros); top not measured | R1 |
-| RTL lines and branches covered | 90% | 99.0% and 98.6% | R1 |
-| Mutants caught, all and control | 85% and 70% | partition 90% and 95%; top 90% and 80% before the added tests | R1, B2 |
-| Memory BIST on 16 macros | passes on the final netlist | bench run mbist passes with the partition's final netlist in all four places (gate simulation); the top's netlist is not routed yet | R1 |
-| Router and DRC violations | none | partition 0 and 0 | R1 |
-| Sign-off | SIGNOFF PASS at every level | partition: structure, electrical and record open; top: not run whole | R1 |
+| Core skew, insertion delay | 0.6 ns, 5.1 ns over both levels | partition alone 0.103 ns, 1.35 ns; over both levels not measured yet | R2 |
+| Hold buffers | under 2% of cell area | partition 1.03% | R2 |
+| Static IR drop at the virus power | 0.4% partition, 1.2% top | partition 0.046% (0.55 mV); top not measured yet | R2 |
+| Virus power, typical corner | estimate about 235 mW | 69.9 mW a partition (26.7 mW of it macros); top not measured yet | R2 |
+| RTL lines and branches covered | 90% | 99.0% and 98.6% | R2 |
+| Mutants caught, all and control | 85% and 70% | partition 90% and 95%; top 90% and 80% before the added tests | R2, B2 |
+| Memory BIST on 16 macros | passes on the final netlist | bench run mbist passes with the partition's final netlist in all four places (gate simulation); not yet on the top's netlist | R2 |
+| Router and DRC violations | none | partition 0 and 0 | R2 |
+| Sign-off | SIGNOFF PASS at every level | partition: structure and record open; top: not run whole | R2 |
 
 Power and IR figures rest on the SRAMs' typical Liberty data and are estimates.
 
@@ -46,11 +46,11 @@ Power and IR figures rest on the SRAMs' typical Liberty data and are estimates.
 Closed: the specification and interface description (`doc/`), the review table with every finding and its test, the
 bit-exact reference model and its generated cases, the full-size RTL, the self-checking testbench (10 runs, about 15 s in
 Verilator), constraints for `func`, `shift` and `capture` at both levels, the sign-off configurations, the flow through
-placement at both levels with the floorplan check, and the partition through routing and GDS.
+placement at both levels with the floorplan check, the partition through routing and GDS with a whole sign-off run, and a first routed top.
 
-Open, each listed in `signoff/pending` with its figure: scan stitching (the partition's `structure` check), port buffers and
-two slew misses at the partition (`electrical`), the partition's timing views, the top's clock tree, routing and GDS, and
-every check that reads the routed top. Surviving mutants and why no port reaches them are in the run records.
+Open, each listed in `signoff/pending` with its figure: scan stitching in the main flow (the partition's `structure`
+check; a stand-alone stitching and shift simulation of the partition works), the run record, and a whole sign-off run of
+the routed top with its power and IR drop. Surviving mutants and why no port reaches them are in the run records.
 
 ## Building and testing
 
