@@ -169,7 +169,7 @@ build/erg/final.gds: build/erg/final.def $(VIEWS)/erg_part.lef $(VIEWS)/erg_part
 	  $(call run_gds,$<,$(TOP_STREAM_LEFS),$(TOP_STREAM_CELLS),$(PLATFORM)/sg13g2.map,$@) || (rm -f $@; tail $(@D)/gds.log; false)
 	@tail -1 $(@D)/gds.log
 
-final-erg: build/erg/final.gds
+final-erg: build/erg/final.gds views-erg_part
 
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small

@@ -43,12 +43,17 @@ step signoff_function_erg signoff_step build/ci/function_erg signoff/erg.toml -j
 # FLOW AT FULL SIZE
 step flow make place-erg
 step flow_partition_route make final-erg_part
-# routed slack at every corner, as the detailed-route stage prints it; no slack miss is pending at the partition
-step partition_routed_slack bash -c '
-  lines=$(grep -E "^drt [a-z]+: setup WNS" build/erg_part/drt.log)
-  [ -n "$lines" ] || { echo "no slack lines in build/erg_part/drt.log"; exit 1; }
+# routed slack at every corner, as the detailed-route stages print it; no slack miss is pending at either level
+routed_slack() {
+  local lines
+  lines=$(grep -E "^$2 [a-z]+: setup WNS" "$1")
+  [ -n "$lines" ] || { echo "no slack lines in $1"; return 1; }
   echo "$lines"
-  ! echo "$lines" | grep -Eq "WNS -|TNS -"'
+  ! echo "$lines" | grep -Eq "WNS -|TNS -"
+}
+step partition_routed_slack routed_slack build/erg_part/drt.log drt
+step flow_top_route make final-erg
+step top_routed_slack routed_slack build/erg/top_drt.log top_drt
 step floorplan_check make check-floorplan
 step floorplan_check_selftest make check-floorplan-selftest
 step signoff_early_erg_part signoff_step build/ci/early_erg_part signoff/erg_part.toml --early build/erg_part/place.def --out build/signoff/ci_early_erg_part
