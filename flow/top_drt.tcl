@@ -54,9 +54,9 @@ while {[set antenna_nets [check_antennas]] > 0 && $round < 3} {
 # ROUTED TIMING
 # The global routes read the APB read-data paths 1.5 ns faster than extraction does, so setup and hold
 # are repaired again on extracted parasitics, with the detailed routes redone for each round. The
-# sign-off extraction reads those paths another 0.8 ns slower, which the setup margin keeps in hand.
+# sign-off extraction reads those paths another 0.8 ns slower, which a setup margin of 1 ns covers.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-repair_routed_timing -setup_margin 0.8 -hold_margin 0.03 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin 1.0 -hold_margin 0.03 -extract_args [list -ext_model_file $rules] \
   -route_args $route_args
 
 # FILL
