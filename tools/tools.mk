@@ -42,3 +42,7 @@ SIM_VERILATE := poppy verilate
 # $(call run_scan_shift,ARGUMENTS,LOG)
 run_scan_shift = python3 scripts/scan_shift.py --cell-reader "$(CELL_READER)" --verilate "$(SIM_VERILATE)" \
                  --threads $(THREADS) $(1) > $(2) 2>&1
+
+# Bench runs in the team's simulator, four-state, besides the sign-off's Verilator runs
+BENCH_SIM := poppy sim --top erg_tb -f
+run_bench_sim = python3 scripts/bench_runs.py --simulator "$(BENCH_SIM)" --out build/bench_runs
