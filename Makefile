@@ -192,6 +192,10 @@ check-floorplan-selftest: build/erg_part/place.def
 	@if python3 scripts/check_floorplan.py erg_part build/erg_part/bad_rotated.def; then \
 	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
 
+# BENCH RUNS IN THE TEAM'S SIMULATOR
+bench-sim:
+	$(run_bench_sim)
+
 # CONTINUOUS INTEGRATION
 # The function checks that CI runs at both levels
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,goals
@@ -202,6 +206,6 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: FORCE ci pictures check-floorplan check-floorplan-selftest tool-versions \
+.PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
         views-erg_part cts-erg grt-erg route-erg final-erg

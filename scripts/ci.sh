@@ -36,6 +36,9 @@ signoff_step() {
 step model_tests python3 -m pytest -q model
 step cases_regenerate bash -c 'python3 model/make_cases.py --out build/ci/cases && diff -r tests/cases build/ci/cases'
 
+# BENCH IN THE TEAM'S SIMULATOR
+step bench_team_simulator make bench-sim
+
 # FUNCTION AT BOTH LEVELS
 step signoff_function_erg_part signoff_step build/ci/function_erg_part signoff/erg_part.toml -j 8 --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_erg_part
 step signoff_function_erg signoff_step build/ci/function_erg signoff/erg.toml -j 8 --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_erg
