@@ -11,14 +11,14 @@ block is built in IHP SG13G2 for 125 MHz at the slow corner, with an APB port an
 
 **Status: not signed off.** Both levels are synthesized and placed at full size with all 16 macros, and the testbench passes
 every run on the RTL. The partition `erg_part` is routed, streamed to GDS and has had a whole sign-off run with two items
-open (scan stitching and the run record); the top `erg` is routed too but has had no whole sign-off run. The figures below
-come from runs P3 (commit fa1eaf8) and R2 (commit 77f53df) in [runs/runs.rst](runs/runs.rst).
+open (scan stitching and the run record); the top `erg` is routed and streamed to GDS but has had no whole sign-off run. The figures below
+come from runs P3 (commit fa1eaf8), R2 (commit 77f53df) and T1 (commit f800a3c) in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.24 ns uncertainty | 8 ns | partition routed setup slack +0.201 ns, hold +0.088 ns (every mode and corner); top placed +0.346 ns | R2, P3 |
+| Core clock, slow corner, 5% OCV, 0.24 ns uncertainty | 8 ns | partition routed, whole sign-off: setup +0.201 ns, hold +0.088 ns in every mode and corner; top routed, `--only slack`: setup +0.302 ns, hold +0.022 ns | R2, T1 |
 | Frame interval (`bench_frame_cycles`) | at most 1,302 cycles | 1,302 | R2, bench run workload |
 | Latency (`bench_latency_cycles`) | at most 2,604 cycles | 1,160 | R2 |
 | Image-source pass | about 23 frames | 24 frames, 31,252 cycles | R2 |
@@ -36,7 +36,7 @@ come from runs P3 (commit fa1eaf8) and R2 (commit 77f53df) in [runs/runs.rst](ru
 | RTL lines and branches covered | 90% | 99.0% and 98.6% | R2 |
 | Mutants caught, all and control | 85% and 70% | partition 90% and 95%; top 90% and 80% before the added tests | R2, B2 |
 | Memory BIST on 16 macros | passes on the final netlist | bench run mbist passes with the partition's final netlist in all four places (gate simulation); not yet on the top's netlist | R2 |
-| Router and DRC violations | none | partition 0 and 0 | R2 |
+| Router and DRC violations | none | partition 0 and 0; top 0 router markers on signal nets, DRC not run (4,394 router markers on its supply grid) | R2, T1 |
 | Sign-off | SIGNOFF PASS at every level | partition: structure and record open; top: not run whole | R2 |
 
 Power and IR figures rest on the SRAMs' typical Liberty data and are estimates.
@@ -46,16 +46,20 @@ Power and IR figures rest on the SRAMs' typical Liberty data and are estimates.
 Closed: the specification and interface description (`doc/`), the review table with every finding and its test, the
 bit-exact reference model and its generated cases, the full-size RTL, the self-checking testbench (10 runs, about 15 s in
 Verilator), constraints for `func`, `shift` and `capture` at both levels, the sign-off configurations, the flow through
-placement at both levels with the floorplan check, the partition through routing and GDS with a whole sign-off run, and a first routed top.
+placement at both levels with the floorplan check, the partition through routing and GDS with a whole sign-off run, and a routed top with its GDS.
 
 Open, each listed in `signoff/pending` with its figure: scan stitching in the main flow (the partition's `structure`
-check; a stand-alone stitching and shift simulation of the partition works), the run record, and a whole sign-off run of
-the routed top with its power and IR drop. Surviving mutants and why no port reaches them are in the run records.
+check; a stand-alone stitching and shift simulation of the partition works), the run record, the top's supply-grid markers, and a whole sign-off
+run of the routed top with its power and IR drop over both levels. Surviving mutants and why no port reaches them are in the run records.
 
 ## Building and testing
 
     make ci                  # the test command that CI runs (.ci/run)
     make place-erg           # synthesis to placement, partition first, then the top
+    make final-erg_part      # the partition to a routed layout and GDS
+    make final-erg           # the partition's views, then the top to a routed layout and GDS
+    make bench-sim           # every bench run in the team's simulator
+    make scan-shift-erg_part # stand-alone scan stitching of the partition and a shift through every chain
     make check-floorplan     # holds both placed levels to the floorplan targets
     make pictures            # doc/images
     python3 -m pytest model  # reference model tests
