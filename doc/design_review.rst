@@ -77,7 +77,7 @@ First review
        TopMetal1, about 30 um each) that joins every strap to the taps. Its drop of about 0.3% and 0.45% fits the top's
        1.2%.
      - top sign-off ``grid`` and ``ir`` with the twelve taps as sources, drop recorded per rail
-     - open: the top is not routed, so grid and ir have not run
+     - open: the routed top passes grid; ir has not run at the top
    * - DR-7
      - high
      - Rotated into columns, the macros' Metal4 supply stripes run east-west, parallel to the Metal5 straps. Metal4 and
@@ -85,7 +85,7 @@ First review
      - The macros are fed from the north-south TopMetal1 straps through TopVia1, Metal5 and Via4 stacks. The strap pitch
        over a macro crosses both the 38.8 um VDD! region at its pin edge and its four decoder stripes.
      - partition sign-off ``macros``, ``grid`` and ``ir``
-     - open: grid built and check_power_grid clean at the partition; macros, grid and ir not run
+     - passes at the partition (macros, grid, ir 0.046%)
    * - DR-8
      - medium
      - The plan allowed 80 mW for the 16 macros. Their Liberty gives 68.9 pJ a read and 80.0 pJ a write at typical, so
@@ -94,7 +94,7 @@ First review
      - The estimate was redone from the Liberty energies and the memory schedule. The IR limit at virus power (1.6%) is
        split as 0.4% in a partition and 1.2% at the top.
      - sign-off ``power`` at both levels, against the estimate in the specification
-     - open: power not run
+     - open: 69.9 mW a partition, 26.7 mW of it macros; top power not run
    * - DR-9
      - medium
      - A partition of 1,160 x 1,190 um holds 27,000 cells at 62% only below 17.9 um2 a cell, while the requirement's own
