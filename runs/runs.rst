@@ -17,6 +17,7 @@ P3          fa1eaf8   erg         placement       +0.346    0         n/a      n
 R1          fa1eaf8   erg_part    sign-off        +0.244    0         +0.074   1 track        0      676,343   2026-12-22-partition-routed
 R2          77f53df   erg_part    sign-off        +0.201    0         +0.088   1 track        0      690,452   2026-12-22-partition-routed
 T1          f800a3c   erg         routed          +0.302    0         +0.022   0              0 (*)  n/a       2026-12-22-top-routed
+T2          650883c   erg         sign-off (cut)  pass      0         pass     0              n/a    n/a       2026-12-22-top-routed
 ==========  ========  ==========  ==============  ========  ========  =======  =============  =====  ========  ===================================
 
 (*) Router markers on signal nets; the top's supply grid carries 4,394 markers from the grid stage.
