@@ -11,8 +11,9 @@ block is built in IHP SG13G2 for 125 MHz at the slow corner, with an APB port an
 
 **Status: not signed off.** Both levels are synthesized and placed at full size with all 16 macros, and the testbench passes
 every run on the RTL. The partition `erg_part` is routed, streamed to GDS and has had a whole sign-off run with two items
-open (scan stitching and the run record); the top `erg` is routed and streamed to GDS but has had no whole sign-off run. The figures below
-come from runs P3 (commit fa1eaf8), R2 (commit 77f53df) and T1 (commit f800a3c) in [runs/runs.rst](runs/runs.rst).
+open (scan stitching and the run record); the top `erg` is routed and streamed to GDS, and a first whole sign-off run of it, stopped before drc and lvs,
+left five items open. The figures below
+come from runs P3 (commit fa1eaf8), R2 (commit 77f53df) T1 (commit f800a3c) and T2 (commit 650883c) in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ come from runs P3 (commit fa1eaf8), R2 (commit 77f53df) and T1 (commit f800a3c) 
 | Mutants caught, all and control | 85% and 70% | partition 90% and 95%; top 90% and 80% before the added tests | R2, B2 |
 | Memory BIST on 16 macros | passes on the final netlist | bench run mbist passes with the partition's final netlist in all four places (gate simulation); not yet on the top's netlist | R2 |
 | Router and DRC violations | none | partition 0 and 0; top 0 router markers on signal nets, DRC not run (4,394 router markers on its supply grid) | R2, T1 |
-| Sign-off | SIGNOFF PASS at every level | partition: structure and record open; top: not run whole | R2 |
+| Sign-off | SIGNOFF PASS at every level | partition: structure and record open; top: structure, crossings, electrical, constrained and ir open, drc and lvs not reached | R2, T2 |
 
 Power and IR figures rest on the SRAMs' typical Liberty data and are estimates.
 
@@ -50,7 +51,7 @@ placement at both levels with the floorplan check, the partition through routing
 
 Open, each listed in `signoff/pending` with its figure: scan stitching in the main flow (the partition's `structure`
 check; a stand-alone stitching and shift simulation of the partition works), the run record, the top's supply-grid markers, and a whole sign-off
-run of the routed top with its power and IR drop over both levels. Surviving mutants and why no port reaches them are in the run records.
+run of the routed top with drc, lvs and the IR drop from the twelve taps. Surviving mutants and why no port reaches them are in the run records.
 
 ## Building and testing
 
