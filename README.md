@@ -11,9 +11,9 @@ block is built in IHP SG13G2 for 125 MHz at the slow corner, with an APB port an
 
 **Status: not signed off.** Both levels are synthesized and placed at full size with all 16 macros, and the testbench passes
 every run on the RTL. The partition `erg_part` is routed, streamed to GDS and has had a whole sign-off run with two items
-open (scan stitching and the run record); the top `erg` is routed and streamed to GDS, and a first whole sign-off run of it, stopped before drc and lvs,
-left five items open. The figures below
-come from runs P3 (commit fa1eaf8), R2 (commit 77f53df) T1 (commit f800a3c) and T2 (commit 650883c) in [runs/runs.rst](runs/runs.rst).
+open (scan stitching and the run record). The top `erg` is routed and streamed to GDS, and its first whole sign-off run,
+stopped before drc and lvs, left five items open. The figures below come from runs P3 (commit fa1eaf8), R2 (commit
+77f53df), T1 (commit f800a3c) and T2 (commit 650883c) in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
