@@ -171,6 +171,20 @@ build/erg/final.gds: build/erg/final.def $(VIEWS)/erg_part.lef $(VIEWS)/erg_part
 
 final-erg: build/erg/final.gds views-erg_part
 
+# FINAL NETLISTS
+# Written from each level's routed database, for the project's own checks
+define netlist_rules
+build/$(1)/netlist.sum: build/$(1)/final.odb flow/netlist.tcl $(FLOW_COMMON) FORCE
+	$$(call update_sum,$$@,build/$(1)/final.odb flow/netlist.tcl $(FLOW_COMMON))
+
+build/$(1)/final.v: build/$(1)/netlist.sum
+	@$$(call run_stage,$(1),netlist,$$(call sdc,$(1)))
+	@tail -1 build/$(1)/netlist.log
+
+netlist-$(1): build/$(1)/final.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -208,4 +222,4 @@ tool-versions:
 
 .PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
-        views-erg_part cts-erg grt-erg route-erg final-erg
+        views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg
