@@ -10,7 +10,7 @@ module erg_apb
   input  logic        pwrite,
   input  logic [11:0] paddr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] pwdata,          // bits 31:15 are not used by any register
+  input  logic [31:0] pwdata,          // bits 31:16 are not used by any register
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        pready,
   output logic [31:0] prdata,

@@ -44,6 +44,15 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# UNREAD INPUTS
+# The stored sample keeps the top 17 of the 24 input bits, and no register takes pwdata above bit 15.
+[[allow]]
+what = "unread_input"
+names = ["ain_data[0]", "ain_data[1]", "ain_data[2]", "ain_data[3]", "ain_data[4]", "ain_data[5]", "ain_data[6]",
+         "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+         "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the specification's input format rounds away ain_data[6:0], and the register map uses pwdata[15:0] only"
+
 # SIMULATION
 [sim]
 models = ["tb/models/sg13g2_slgcp_1.sv"]
