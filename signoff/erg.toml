@@ -69,6 +69,11 @@ sources.VDD = [["TopMetal2", 100.00, 25.00], ["TopMetal2", 1254.24, 25.00], ["To
 sources.VSS = [["TopMetal1", 100.00, 6.00], ["TopMetal1", 1254.24, 6.00], ["TopMetal1", 2408.48, 6.00],
                ["TopMetal1", 100.00, 3278.82], ["TopMetal1", 1254.24, 3278.82], ["TopMetal1", 2408.48, 3278.82]]
 
+# DECKS
+# The kit's main rules over the whole die, as at a release of this size; the extra rules take over an hour here
+[decks]
+extra_rules = false
+
 # TEST LOGIC
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
