@@ -46,3 +46,8 @@ run_scan_shift = python3 scripts/scan_shift.py --cell-reader "$(CELL_READER)" --
 # Bench runs in the team's simulator, four-state, besides the sign-off's Verilator runs
 BENCH_SIM := poppy sim --top erg_tb -f
 run_bench_sim = python3 scripts/bench_runs.py --simulator "$(BENCH_SIM)" --out build/bench_runs
+
+# The project's own checks across the hierarchy: each a session of the router on its script, with the
+# script's settings as environment variables
+# $(call run_check,SCRIPT,LOG,SETTINGS)
+run_check = env $(3) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
