@@ -206,6 +206,133 @@ check-floorplan-selftest: build/erg_part/place.def
 	@if python3 scripts/check_floorplan.py erg_part build/erg_part/bad_rotated.def; then \
 	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
 
+# CHECKS ACROSS THE HIERARCHY
+# Sign-off times the top by the partition's Liberty views, so these checks read both levels' final
+# layouts together. Each has a self-test that feeds it a bad input and must see it fail.
+OWN := build/own
+SELFTEST := $(OWN)/selftest
+FLAT_MODES := func shift capture
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(mode)_slow $(mode)_fast)
+
+# Parasitics, cells and hold buffers of each level's routed database
+define own_level_rules
+build/$(1)/own.sum: build/$(1)/final.odb flow/spef.tcl flow/sizes.tcl $(FLOW_COMMON) FORCE
+	$$(call update_sum,$$@,build/$(1)/final.odb flow/spef.tcl flow/sizes.tcl $(FLOW_COMMON))
+
+build/$(1)/final.spef: build/$(1)/own.sum
+	@$$(call run_check,flow/spef.tcl,build/$(1)/spef.log,LEVEL=$(1) SDC=$$(call sdc,$(1))) \
+	  || (grep -E '^spef|Error' build/$(1)/spef.log; false)
+	@grep '^spef' build/$(1)/spef.log
+
+build/$(1)/sizes.txt: build/$(1)/own.sum
+	@$$(call run_check,flow/sizes.tcl,build/$(1)/sizes.log,LEVEL=$(1) SDC=$$(call sdc,$(1))) \
+	  || (rm -f $$@; grep -E '^sizes|Error' build/$(1)/sizes.log; false)
+	@grep '^sizes' build/$(1)/sizes.log
+
+spef-$(1): build/$(1)/final.spef
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_level_rules,$(level))))
+
+spef: spef-erg_part spef-erg
+
+# An unrouted database must not give a SPEF
+spef-selftest: build/erg_part/place.odb
+	@mkdir -p $(SELFTEST)
+	@if $(call run_check,flow/spef.tcl,$(SELFTEST)/spef.log,LEVEL=erg_part SDC=$(call sdc,erg_part) STAGE=place \
+	  SPEF=$(SELFTEST)/unrouted.spef); then echo "selftest FAILED: an unrouted database gave a SPEF"; exit 1; fi
+	@grep -q 'signal nets without wires' $(SELFTEST)/spef.log
+	@grep -E '^spef' $(SELFTEST)/spef.log
+	@echo "selftest passed: the unrouted database was refused"
+
+# Flat timing, one session for each mode and corner: setup at slow, hold at fast
+FLAT_INPUTS := build/erg_part/final.v build/erg/final.v build/erg_part/final.spef build/erg/final.spef \
+  $(foreach mode,$(FLAT_MODES),constraints/$(mode)/erg.sdc) flow/flat_setup.tcl flow/flat_timing.tcl flow/flat_clock.tcl
+
+$(OWN)/flat.sum: $(FLAT_INPUTS) FORCE
+	$(call update_sum,$@,$(FLAT_INPUTS))
+
+flat_settings = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
+
+$(OWN)/flat_%.txt: $(OWN)/flat.sum
+	@$(call run_check,flow/flat_timing.tcl,$(OWN)/flat_$*.log,$(call flat_settings,$*)) \
+	  || (rm -f $@; grep -E '^flat|Error' $(OWN)/flat_$*.log; false)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(OWN)/flat_$(run).txt)
+	@cat $^
+
+# A core clock of 6 ns must fail setup
+flat-timing-selftest: $(OWN)/flat.sum
+	@mkdir -p $(SELFTEST)
+	sed 's/-name clk -period 8.0/-name clk -period 6.0/' constraints/func/erg.sdc > $(SELFTEST)/func_6ns.sdc
+	@if $(call run_check,flow/flat_timing.tcl,$(SELFTEST)/flat.log,MODE=func CORNER=slow OUT=$(SELFTEST) \
+	  SDC=$(SELFTEST)/func_6ns.sdc); then echo "selftest FAILED: a 6 ns core clock passed"; exit 1; fi
+	@grep -E '^flat func slow: setup WNS -' $(SELFTEST)/flat.log
+	@echo "selftest passed: the 6 ns core clock was caught"
+
+# Core clock spread and insertion over the registers of both levels, in functional mode at slow
+$(OWN)/clock_func_slow.txt: $(OWN)/flat.sum
+	@$(call run_check,flow/flat_clock.tcl,$(OWN)/clock_func_slow.log,MODE=func CORNER=slow) \
+	  || (rm -f $@; grep -E '^clock|Error' $(OWN)/clock_func_slow.log; false)
+
+clock-arrivals: $(OWN)/clock_func_slow.txt
+	@cat $^
+
+clock-arrivals-selftest: $(OWN)/flat.sum tests/own/clock_fault.sdc
+	@mkdir -p $(SELFTEST)
+	@if $(call run_check,flow/flat_clock.tcl,$(SELFTEST)/clock.log,MODE=func CORNER=slow OUT=$(SELFTEST) \
+	  EXTRA_SDC=tests/own/clock_fault.sdc); then echo "selftest FAILED: a late partition clock passed"; exit 1; fi
+	@grep -E '^fault|^clock clk registers.*FAIL$$' $(SELFTEST)/clock.log
+	@echo "selftest passed: the late partition clock was caught"
+
+# Hold buffers and sizes of each level and of the chip
+SIZES := build/erg_part/sizes.txt build/erg/sizes.txt
+
+hold-buffers: $(SIZES)
+	python3 scripts/own_sizes.py hold $(SIZES)
+
+sizes: $(SIZES)
+	python3 scripts/own_sizes.py sizes $(SIZES)
+
+# The partition's hold buffers raised to 3% of its cell area, and then a partition with unplaced cells
+sizes-selftest: $(SIZES)
+	@mkdir -p $(SELFTEST)
+	awk '$$1 == "area_hold_buffers" { $$2 = 0.03 * cells } $$1 == "area_cells" { cells = $$2 } 1' \
+	  build/erg_part/sizes.txt > $(SELFTEST)/hold_sizes.txt
+	@if python3 scripts/own_sizes.py hold $(SELFTEST)/hold_sizes.txt build/erg/sizes.txt; then \
+	  echo "selftest FAILED: 3% of hold buffers passed"; exit 1; fi
+	sed 's/^count_unplaced .*/count_unplaced 12/' build/erg_part/sizes.txt > $(SELFTEST)/unplaced_sizes.txt
+	@if python3 scripts/own_sizes.py sizes $(SELFTEST)/unplaced_sizes.txt build/erg/sizes.txt; then \
+	  echo "selftest FAILED: unplaced cells passed"; exit 1; fi
+	@echo "selftest passed: the hold share and the unplaced cells were caught"
+
+# Floorplan targets on the final layouts, and the top's supply taps
+check-floorplan-final: build/erg_part/final.def build/erg/final.def
+	@status=0; for level in erg_part erg; do python3 scripts/check_floorplan.py $$level build/$$level/final.def || status=1; \
+	  done; exit $$status
+
+# The taps of VDD listed as VSS and those of VSS as VDD
+check-taps-selftest: build/erg/final.def
+	@mkdir -p $(SELFTEST)
+	sed 's/sources\.VDD/sources.SWAP/; s/sources\.VSS/sources.VDD/; s/sources\.SWAP/sources.VSS/' \
+	  build/erg/power_sources.toml > $(SELFTEST)/swapped_sources.toml
+	@if python3 scripts/check_floorplan.py erg build/erg/final.def $(SELFTEST)/swapped_sources.toml > $(SELFTEST)/taps.log; \
+	  then echo "selftest FAILED: swapped taps passed"; exit 1; fi
+	@grep '^FAIL  supply taps' $(SELFTEST)/taps.log
+	@echo "selftest passed: the swapped taps were caught"
+
+OWN_CHECKS := spef flat-timing clock-arrivals hold-buffers sizes check-floorplan-final
+OWN_SELFTESTS := spef-selftest flat-timing-selftest clock-arrivals-selftest sizes-selftest check-taps-selftest \
+  check-floorplan-selftest
+
+# Every check runs, and the target fails at the end if one of them failed
+own-checks:
+	@failed=""; for check in $(OWN_SELFTESTS) $(OWN_CHECKS); do \
+	  $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; else echo "own checks passed"; fi
+
+.PHONY: spef spef-selftest flat-timing flat-timing-selftest clock-arrivals clock-arrivals-selftest hold-buffers sizes \
+        sizes-selftest check-floorplan-final check-taps-selftest own-checks $(foreach level,$(LEVELS),spef-$(level))
+
 # BENCH RUNS IN THE TEAM'S SIMULATOR
 bench-sim:
 	$(run_bench_sim)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow settings to the floorplan targets of the partition or the top.
 
-    check_floorplan.py LEVEL PLACED.def
+    check_floorplan.py LEVEL PLACED.def [POWER_SOURCES.toml]    the top's supply taps, beside the DEF by default
     check_floorplan.py --rotate-first-macro BAD.def PLACED.def    writes a copy with one macro turned
 
 Prints every item as PASS or FAIL and exits 1 on any FAIL, or when the check cannot run.
@@ -9,6 +9,7 @@ Prints every item as PASS or FAIL and exits 1 on any FAIL, or when the check can
 import os
 import re
 import sys
+import tomllib
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -22,6 +23,7 @@ LAYERS_BELOW_TM2 = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal
                     "TopVia1", "TopMetal1"]
 PARTITION_ORIENT = {"u_part_nw": "N", "u_part_ne": "FN", "u_part_sw": "FS", "u_part_se": "S"}
 SIGNAL_TOP_LAYER = {"erg_part": "Metal5", "erg": "TopMetal1"}
+TAPS_PER_RAIL = 6
 
 
 class Report:
@@ -68,7 +70,7 @@ def read_lef_sizes(paths):
 def read_def(path):
     text = open(path).read()
     design = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "special": [], "vias": {}}
+              "special": [], "supply": {}, "vias": {}}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if units:
         design["units"] = float(units.group(1))
@@ -135,8 +137,9 @@ def read_def(path):
                 design["vias"][match.group(1)] = layers
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
-    if section:
-        for segment in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)([^\n]*)", section.group(1)):
+    nets = re.split(r"^\s*-\s+(\S+)", section.group(1), flags=re.M)[1:] if section else []
+    for net, wiring in zip(nets[0::2], nets[1::2]):
+        for segment in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)([^\n]*)", wiring):
             layer, width, rest = segment.group(1), float(segment.group(2)) / scale, segment.group(3)
             points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", rest)
             via = re.search(r"\)\s+(\S+)\s*$", rest.strip())
@@ -153,6 +156,7 @@ def read_def(path):
                 across_y = width / 2 if y0 == y1 else 0.0
                 box = (min(x0, x1) - across_x, min(y0, y1) - across_y, max(x0, x1) + across_x, max(y0, y1) + across_y)
                 design["special"].append(([layer], box))
+                design["supply"].setdefault(net, []).append((layer, box))
     return design
 
 
@@ -358,6 +362,19 @@ def check_top(report, design, sizes, cfg):
         report.item(f"pins on the {edge} edge", chosen and not wrong, f"{len(chosen) - len(wrong)} of {len(chosen)}")
 
 
+def check_taps(report, design, sources_path):
+    """Each supply tap that the power analysis draws must land on its own net's metal of its layer."""
+    with open(sources_path, "rb") as sources:
+        taps = tomllib.load(sources)["sources"]
+    for net in ("VDD", "VSS"):
+        points = taps.get(net, [])
+        shapes = design["supply"].get(net, [])
+        landed = [p for p in points if any(layer == p[0] and box[0] <= p[1] <= box[2] and box[1] <= p[2] <= box[3]
+                                           for layer, box in shapes)]
+        report.item(f"supply taps {net}", len(points) == TAPS_PER_RAIL and len(landed) == len(points),
+                    f"{len(landed)} of {len(points)} taps on {net} metal of their layer, planned {TAPS_PER_RAIL}")
+
+
 def rotate_first_macro(bad_path, def_path):
     text = open(def_path).read()
     match = re.search(r"(\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)(?=[^;]*;)",
@@ -373,10 +390,11 @@ def main():
     if len(sys.argv) == 4 and sys.argv[1] == "--rotate-first-macro":
         rotate_first_macro(sys.argv[2], sys.argv[3])
         return 0
-    if len(sys.argv) != 3 or sys.argv[1] not in SIGNAL_TOP_LAYER:
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in SIGNAL_TOP_LAYER:
         print(__doc__)
         return 1
-    level, def_path = sys.argv[1:]
+    level, def_path = sys.argv[1:3]
+    sources_path = sys.argv[3] if len(sys.argv) == 4 else os.path.join(os.path.dirname(def_path), "power_sources.toml")
     report = Report()
     try:
         lefs = LEFS + (["build/erg_part/erg_part.lef"] if level == "erg" else [])
@@ -385,6 +403,8 @@ def main():
         design = read_def(def_path)
         check_common(report, level, design, sizes, cfg)
         (check_partition if level == "erg_part" else check_top)(report, design, sizes, cfg)
+        if level == "erg":
+            check_taps(report, design, sources_path)
     except Exception as error:  # a check that cannot run fails
         report.item("check ran", False, f"{type(error).__name__}: {error}")
     print(f"{level}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
