@@ -29,7 +29,8 @@ if {$level eq "erg"} {
 read_rtl -top $level -ignore_assertions {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $reports/stages
 report_results
 report_cell_usage > $reports/synth_cells.rpt
 report_design_area > $reports/synth_area.rpt

@@ -46,3 +46,15 @@ run_scan_shift = python3 scripts/scan_shift.py --cell-reader "$(CELL_READER)" --
 # Bench runs in the team's simulator, four-state, besides the sign-off's Verilator runs
 BENCH_SIM := poppy sim --top erg_tb -f
 run_bench_sim = python3 scripts/bench_runs.py --simulator "$(BENCH_SIM)" --out build/bench_runs
+
+# Equivalence: gatesyn writes the RTL as a reference and eqcheck proves the final netlist against it, with
+# synthesis's stages as hints, scan_en and test_mode held low, and the SRAM and partition compared at their pins.
+EQ_BUDGET_S := 600
+EQ_CLOCKS_erg_part := clk
+EQ_CLOCKS_erg := clk pclk tck
+EQ_BOXES_erg := erg_part
+# The self-test turns the first two-input NAND into a NOR
+EQ_BAD_GATE := sg13g2_nand2_1 sg13g2_nor2_1 0
+# $(call run_eqcheck,LEVEL,FOLDER,SOURCES[,BAD_GATE])
+run_eqcheck = bash tools/eqcheck.sh $(1) $(2) "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $(EQ_BUDGET_S) $(THREADS) \
+              $(4) -- $(3)
