@@ -185,6 +185,23 @@ netlist-$(1): build/$(1)/final.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
 
+# EQUIVALENCE
+# Each level's final netlist against its RTL in functional mode. The self-test changes one gate of each
+# netlist and must see both checks fail.
+define equivalence_rules
+build/$(1)/stages/ladder.txt: build/$(1)/synth.v ;
+
+eqcheck-$(1): build/$(1)/final.v build/$(1)/stages/ladder.txt
+	@$$(call run_eqcheck,$(1),build/$(1)/eqcheck,$$(SOURCES_$(1)))
+
+eqcheck-selftest-$(1): build/$(1)/final.v build/$(1)/stages/ladder.txt
+	@if $$(call run_eqcheck,$(1),build/$(1)/eqcheck_bad,$$(SOURCES_$(1)),$$(EQ_BAD_GATE)); then \
+	  echo "selftest FAILED: $(1) passed with a changed gate"; exit 1; else echo "selftest passed: $(1) caught the changed gate"; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+eqcheck-selftest: $(foreach level,$(LEVELS),eqcheck-selftest-$(level))
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -222,4 +239,5 @@ tool-versions:
 
 .PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
-        views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg
+        views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg \
+        $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-selftest-$(level)) eqcheck-selftest
