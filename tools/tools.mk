@@ -58,3 +58,8 @@ EQ_BAD_GATE := sg13g2_nand2_1 sg13g2_nor2_1 0
 # $(call run_eqcheck,LEVEL,FOLDER,SOURCES[,BAD_GATE])
 run_eqcheck = bash tools/eqcheck.sh $(1) $(2) "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $(EQ_BUDGET_S) $(THREADS) \
               $(4) -- $(3)
+
+# Four-state run of the final netlists after reset: poppy with the kit's cell and SRAM models, timing off
+XCHECK_SIM := poppy sim --top erg_xcheck_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+# $(call run_xcheck,FILES,PLUSARGS,LOG)
+run_xcheck = $(XCHECK_SIM) --threads $(THREADS) $(1) $(2) > $(3) 2>&1
