@@ -202,6 +202,26 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 eqcheck-selftest: $(foreach level,$(LEVELS),eqcheck-selftest-$(level))
 
+# FOUR-STATE RUN AFTER RESET
+# Both final netlists start from X with idle inputs and scan off. No control output of the top may be X or Z
+# in any cycle out of reset. The self-test never asserts rst_n and must see the check fail.
+XCHECK_FILES := build/erg/final.v build/erg_part/final.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/xcheck/erg_xcheck_tb.sv
+
+xcheck: build/erg/final.v build/erg_part/final.v
+	@mkdir -p build/xcheck
+	@$(call run_xcheck,$(XCHECK_FILES),,build/xcheck/xcheck.log) && grep -q '^XCHECK PASS' build/xcheck/xcheck.log \
+	  || (tail -20 build/xcheck/xcheck.log; false)
+	@tail -12 build/xcheck/xcheck.log
+
+xcheck-selftest: build/erg/final.v build/erg_part/final.v
+	@mkdir -p build/xcheck
+	@if $(call run_xcheck,$(XCHECK_FILES),+no_core_reset,build/xcheck/xcheck_bad.log); then \
+	  echo "selftest FAILED: the run without reset passed"; exit 1; fi
+	@grep -q '^XCHECK FAIL' build/xcheck/xcheck_bad.log || (tail -20 build/xcheck/xcheck_bad.log; false)
+	@grep -E '^(ERROR|XCHECK)' build/xcheck/xcheck_bad.log; echo "selftest passed: the run without reset was caught"
+
 # PICTURES
 # Rendered under build/ and reduced to a few grey levels, which keeps each picture small
 doc/images/%_placed.png: build/%/place.def flow/picture.tcl
@@ -240,4 +260,4 @@ tool-versions:
 .PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
         views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg \
-        $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-selftest-$(level)) eqcheck-selftest
+        $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-selftest-$(level)) eqcheck-selftest xcheck xcheck-selftest
