@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Copy of a final netlist for eqcheck, with ports taken off the top module and, for the self-test,
-one gate changed."""
 import argparse
 import re
 import sys
