@@ -6,7 +6,7 @@ module erg_xcheck_tb;
   localparam real CLK_PERIOD = 8.0;
   localparam real PCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
-  localparam int RESET_CYCLES = 32;    // covers four TCK periods
+  localparam int RESET_CYCLES = 32;    // five TCK periods
   localparam int CHECK_CYCLES = 400;
 
   logic clk = 1'b0;
