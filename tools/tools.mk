@@ -55,13 +55,15 @@ run_check = env $(3) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREA
 # Equivalence: gatesyn writes the RTL as a reference and eqcheck proves the final netlist against it, with
 # synthesis's stages as hints, scan_en and test_mode held low, and the SRAM and partition compared at their pins.
 EQ_BUDGET_S := 600
+# the last file that synthesis writes among its stages
+synth_stages = build/$(1)/stages/ladder.txt
 EQ_CLOCKS_erg_part := clk
 EQ_CLOCKS_erg := clk pclk tck
 EQ_BOXES_erg := erg_part
 # The self-test turns the first two-input NAND into a NOR
 EQ_BAD_GATE := sg13g2_nand2_1 sg13g2_nor2_1 0
-# $(call run_eqcheck,LEVEL,FOLDER,SOURCES[,BAD_GATE])
-run_eqcheck = bash tools/eqcheck.sh $(1) $(2) "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $(EQ_BUDGET_S) $(THREADS) \
+# $(call run_equiv,LEVEL,FOLDER,SOURCES[,BAD_GATE])
+run_equiv = bash tools/eqcheck.sh $(1) $(2) "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $(EQ_BUDGET_S) $(THREADS) \
               $(4) -- $(3)
 
 # Four-state run of the final netlists after reset: poppy with the kit's cell and SRAM models, timing off
