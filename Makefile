@@ -189,18 +189,18 @@ $(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
 # Each level's final netlist against its RTL in functional mode. The self-test changes one gate of each
 # netlist and must see both checks fail.
 define equivalence_rules
-build/$(1)/stages/ladder.txt: build/$(1)/synth.v ;
+$$(call synth_stages,$(1)): build/$(1)/synth.v ;
 
-eqcheck-$(1): build/$(1)/final.v build/$(1)/stages/ladder.txt
-	@$$(call run_eqcheck,$(1),build/$(1)/eqcheck,$$(SOURCES_$(1)))
+equiv-$(1): build/$(1)/final.v $$(call synth_stages,$(1))
+	@$$(call run_equiv,$(1),build/$(1)/equiv,$$(SOURCES_$(1)))
 
-eqcheck-selftest-$(1): build/$(1)/final.v build/$(1)/stages/ladder.txt
-	@if $$(call run_eqcheck,$(1),build/$(1)/eqcheck_bad,$$(SOURCES_$(1)),$$(EQ_BAD_GATE)); then \
+equiv-selftest-$(1): build/$(1)/final.v $$(call synth_stages,$(1))
+	@if $$(call run_equiv,$(1),build/$(1)/equiv_bad,$$(SOURCES_$(1)),$$(EQ_BAD_GATE)); then \
 	  echo "selftest FAILED: $(1) passed with a changed gate"; exit 1; else echo "selftest passed: $(1) caught the changed gate"; fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-eqcheck-selftest: $(foreach level,$(LEVELS),eqcheck-selftest-$(level))
+equiv-selftest: $(foreach level,$(LEVELS),equiv-selftest-$(level))
 
 # FOUR-STATE RUN AFTER RESET
 # Both final netlists start from X with idle inputs and scan off. No control output of the top may be X or Z
@@ -387,4 +387,4 @@ tool-versions:
 .PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
         views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg \
-        $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-selftest-$(level)) eqcheck-selftest xcheck xcheck-selftest
+        $(foreach level,$(LEVELS),equiv-$(level) equiv-selftest-$(level)) equiv-selftest xcheck xcheck-selftest

@@ -58,7 +58,7 @@ step partition_routed_slack routed_slack build/erg_part/drt.log drt
 step flow_top_route make final-erg
 step top_routed_slack routed_slack build/erg/top_drt.log top_drt
 # final netlists against the RTL, then from X after reset; each self-test must see its check fail
-step equivalence make eqcheck-erg_part eqcheck-erg eqcheck-selftest
+step equivalence make equiv-erg_part equiv-erg equiv-selftest
 step xcheck make xcheck xcheck-selftest
 step floorplan_check make check-floorplan
 step floorplan_check_selftest make check-floorplan-selftest
