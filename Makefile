@@ -374,6 +374,25 @@ own-checks:
 bench-sim:
 	$(run_bench_sim)
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command whole on the partition and then on the top (whose levels check
+# reads the partition's run), and the project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+OWN_SIGNOFF_CHECKS := own-checks scan-shift-erg_part scan-shift-selftest-erg_part equiv-erg_part equiv-erg equiv-selftest \
+  xcheck xcheck-selftest
+
+signoff: final-erg netlist-erg_part netlist-erg
+	@failed=""; \
+	for level in erg_part erg; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$$level.log 2>&1 \
+	    || failed="$$failed signoff-$$level"; \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; else echo "every sign-off step ran without a failure"; fi
+
 # CONTINUOUS INTEGRATION
 # The function checks that CI runs at both levels
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,goals
@@ -384,7 +403,7 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: FORCE bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
+.PHONY: FORCE signoff bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
         views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg \
         $(foreach level,$(LEVELS),equiv-$(level) equiv-selftest-$(level)) equiv-selftest xcheck xcheck-selftest
