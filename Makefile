@@ -62,35 +62,43 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 build/erg_part/erg_part.lef: build/erg_part/place.odb ;
 
 # SCAN CHAINS
-# Stitched on the placed partition, outside the stage chain for now
+# The partition is stitched after placement, ahead of its clock tree
 stage_inputs_scan_stitch = build/$(1)/place.odb
 $(eval $(call stage_rules,erg_part,scan_stitch))
-build/erg_part/scan_stitch.v build/erg_part/scan_chains.tsv: build/erg_part/scan_stitch.odb ;
+build/erg_part/scan_chains.tsv: build/erg_part/scan_stitch.odb ;
 
 scan-erg_part: build/erg_part/scan_stitch.odb
 
-# A random pattern through every chain of the stitched netlist in shift mode, at the typical corner's
+# A random pattern through every chain of the final netlist in shift mode, at the typical corner's
 # cell functions. The self-test ties one scan input low and must see the check fail.
-SCAN_SHIFT_ARGS = --netlist build/erg_part/scan_stitch.v --chains build/erg_part/scan_chains.tsv \
+SCAN_SHIFT_ARGS = --chains build/erg_part/scan_chains.tsv \
   --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --macro-liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
-  --model tb/models/sg13g2_slgcp_1.sv --bench tb/scan/scan_shift_tb.sv
+  --model tb/models/sg13g2_slgcp_1.sv
+SCAN_SHIFT_erg_part = $(SCAN_SHIFT_ARGS) --netlist build/erg_part/final.v --bench tb/scan/scan_shift_tb.sv
+SCAN_SHIFT_erg = $(SCAN_SHIFT_ARGS) --netlist build/erg/final.v --partition-netlist build/erg_part/final.v \
+  --top-chains build/erg/scan_chains.tsv --bench tb/scan/scan_shift_tb.sv
+SCAN_SHIFT_INPUTS_erg_part = build/erg_part/final.v build/erg_part/scan_chains.tsv
+SCAN_SHIFT_INPUTS_erg = build/erg/final.v build/erg/scan_chains.tsv $(SCAN_SHIFT_INPUTS_erg_part)
 
-scan-shift-erg_part: build/erg_part/scan_stitch.odb
-	@$(call run_scan_shift,$(SCAN_SHIFT_ARGS) --work build/erg_part/scan_shift,build/erg_part/scan_shift.log) \
-	  || (tail -20 build/erg_part/scan_shift.log; false)
-	@tail -6 build/erg_part/scan_shift.log
+define scan_shift_rules
+scan-shift-$(1): $$(SCAN_SHIFT_INPUTS_$(1))
+	@$$(call run_scan_shift,$$(SCAN_SHIFT_$(1)) --work build/$(1)/scan_shift,build/$(1)/scan_shift.log) \
+	  || (tail -30 build/$(1)/scan_shift.log; false)
+	@sed -n '/^chain lengths/,$$$$p' build/$(1)/scan_shift.log
 
-scan-shift-selftest-erg_part: build/erg_part/scan_stitch.odb
-	@if $(call run_scan_shift,$(SCAN_SHIFT_ARGS) --work build/erg_part/scan_shift_broken --break 2,build/erg_part/scan_shift_broken.log); then \
-	  echo "selftest FAILED: a broken chain passed"; exit 1; else tail -7 build/erg_part/scan_shift_broken.log; echo "selftest passed: the broken chain was caught"; fi
+scan-shift-selftest-$(1): $$(SCAN_SHIFT_INPUTS_$(1))
+	@if $$(call run_scan_shift,$$(SCAN_SHIFT_$(1)) --work build/$(1)/scan_shift_broken --break 2,build/$(1)/scan_shift_broken.log); then \
+	  echo "selftest FAILED: a broken chain passed"; exit 1; else tail -8 build/$(1)/scan_shift_broken.log; echo "selftest passed: the broken chain was caught"; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
-.PHONY: scan-erg_part scan-shift-erg_part scan-shift-selftest-erg_part
+.PHONY: scan-erg_part scan-erg $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-selftest-$(level))
 
 # CLOCK TREE AND ROUTING
-# The partition alone goes on from placement. Its routing stages run on 8 threads.
+# The partition alone goes on from its scan stitching. Its routing stages run on 8 threads.
 ROUTE_STAGES := cts grt drt
-stage_inputs_cts = build/$(1)/place.odb $(call sdc,$(1)) flow/corners.tcl
+stage_inputs_cts = build/$(1)/scan_stitch.odb $(call sdc,$(1)) flow/corners.tcl
 stage_inputs_grt = build/$(1)/cts.odb $(call sdc,$(1)) flow/corners.tcl
 stage_inputs_drt = build/$(1)/grt.odb $(call sdc,$(1)) flow/corners.tcl
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,erg_part,$(stage))))

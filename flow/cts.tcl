@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set sram_hold_margin 0.1
-read_stage_corners place
+read_stage_corners scan_stitch
 set block [ord::get_db_block]
 set_timing_view
 set_routing_layers -signal $signal_layers

@@ -1,9 +1,13 @@
-// Shift bench for the stitched partition: a random pattern through every scan chain in shift mode.
+// Shift bench for the stitched partition, or with SCAN_TOP for the top: a random pattern through every scan chain in shift mode.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+  localparam int CHAINS = 20;
+`else
   localparam int CHAINS = 5;
+`endif
   localparam realtime PERIOD = 20.0;  // tester clock, 50 MHz
   localparam int TAIL = 256;          // bits compared after the chain is full
 
@@ -11,6 +15,41 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef SCAN_TOP
+  // clk, pclk and tck in phase, resets released, system inputs idle
+  erg dut (
+    .clk,
+    .rst_n(1'b1),
+    .ain_valid(1'b0),
+    .ain_ready(),
+    .ain_data('0),
+    .ain_index('0),
+    .fout_valid(),
+    .fout_ready(1'b0),
+    .fout_data(),
+    .fout_index(),
+    .pclk(clk),
+    .presetn(1'b1),
+    .psel(1'b0),
+    .penable(1'b0),
+    .pwrite(1'b0),
+    .paddr('0),
+    .pwdata('0),
+    .pready(),
+    .prdata(),
+    .pslverr(),
+    .tck(clk),
+    .trst_n(1'b1),
+    .tms(1'b1),
+    .tdi(1'b0),
+    .tdo(),
+    .tdo_en(),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in,
+    .scan_out
+  );
+`else
   erg_part dut (
     .clk,
     .rst_n(1'b1),
@@ -36,6 +75,7 @@ module scan_shift_tb;
     .bist_clear(1'b0),
     .bist_fail()
   );
+`endif
 
   always #(PERIOD / 2) clk = ~clk;
 
