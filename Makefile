@@ -152,11 +152,19 @@ $(VIEWS)/erg_part.gds: build/erg_part/final.gds
 
 views-erg_part: $(VIEWS)/erg_part.lef $(VIEWS)/erg_part.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/erg_part_$(corner).lib)
 
+# TOP SCAN CHAINS
+# Stitched on the placed top, each segment ending at its partition's scan_in pin
+stage_inputs_top_scan = build/$(1)/place.odb build/erg_part/scan_chains.tsv $(call sdc,$(1))
+$(eval $(call stage_rules,erg,top_scan))
+build/erg/scan_chains.tsv: build/erg/top_scan.odb ;
+
+scan-erg: build/erg/top_scan.odb
+
 # TOP CLOCK TREE AND ROUTING
-# The top goes on from placement, timing the partitions by their views at slow and fast, on 8 threads
+# The top goes on from its scan stitching, timing the partitions by their views at slow and fast, on 8 threads
 TOP_STAGES := top_cts top_grt top_drt
 TOP_TIMING := $(call sdc,erg) flow/top_corners.tcl $(VIEWS)/erg_part_slow.lib $(VIEWS)/erg_part_fast.lib
-stage_inputs_top_cts = build/$(1)/place.odb $(TOP_TIMING)
+stage_inputs_top_cts = build/$(1)/top_scan.odb $(TOP_TIMING)
 stage_inputs_top_grt = build/$(1)/top_cts.odb $(TOP_TIMING)
 stage_inputs_top_drt = build/$(1)/top_grt.odb $(TOP_TIMING)
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,erg,$(stage))))

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/top_corners.tcl
-read_top_stage place
+read_top_stage top_scan
 set block [ord::get_db_block]
 set_timing_view
 set_routing_layers -signal $signal_layers
