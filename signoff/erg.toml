@@ -67,6 +67,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and the top's chain segments are inserted after synthesis, and the RTL passes the partitions' scan_out straight to the ports"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while their clock is low, at each change of clock domain within a top segment and ahead of each partition's scan input, so that skew between the clock trees cannot cause a race in shift"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
