@@ -93,7 +93,13 @@ scan-shift-selftest-$(1): $$(SCAN_SHIFT_INPUTS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
-.PHONY: scan-erg_part scan-erg $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-selftest-$(level))
+# The partition's chains of 1,310 and 1,311 flops must fail a bound of no difference at all
+scan-balance-selftest: $(SCAN_SHIFT_INPUTS_erg_part)
+	@if $(call run_scan_shift,$(SCAN_SHIFT_erg_part) --work build/erg_part/scan_shift_balance --max-spread 0,build/erg_part/scan_shift_balance.log); then \
+	  echo "selftest FAILED: unequal chains passed"; exit 1; else grep -E '^chain spread|FAILED' build/erg_part/scan_shift_balance.log; \
+	  echo "selftest passed: the unequal chains were caught"; fi
+
+.PHONY: scan-erg_part scan-erg scan-balance-selftest $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-selftest-$(level))
 
 # CLOCK TREE AND ROUTING
 # The partition alone goes on from its scan stitching. Its routing stages run on 8 threads.
@@ -395,7 +401,7 @@ bench-sim:
 # reads the partition's run), and the project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_SIGNOFF_CHECKS := own-checks scan-shift-erg_part scan-shift-selftest-erg_part equiv-erg_part equiv-erg equiv-selftest \
+OWN_SIGNOFF_CHECKS := own-checks scan-shift-erg_part scan-shift-selftest-erg_part scan-shift-erg scan-shift-selftest-erg scan-balance-selftest equiv-erg_part equiv-erg equiv-selftest \
   xcheck xcheck-selftest
 
 signoff: final-erg netlist-erg_part netlist-erg

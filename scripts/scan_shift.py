@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--verilate", required=True, help="simulator command taking Verilator's options")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-spread", type=int, default=4, help="largest difference in flops between two whole chains")
     parser.add_argument("--break", dest="broken", type=int, help="tie low the scan input of the middle flop of this chain (of its top segment at the top) in a copy of the netlist; the check must then fail")
     args = parser.parse_args()
 
@@ -171,12 +172,18 @@ def main():
 
     print("chain lengths")
     print(f"{'chain':>5} {'top flops':>9} {'latches':>7} {'partition flops':>15} {'total flops':>11} {'cycles':>6} {'measured':>8}")
+    totals = []
     for chain in sorted(chains):
         top_flops = sum(kind == "flop" for _, kind, _ in segments.get(chain, []))
         latches = sum(kind == "latch" for _, kind, _ in segments.get(chain, []))
         part_flops = len(partition_chains[chain % 5]) if top else len(chains[chain])
         print(f"{chain:>5} {top_flops:>9} {latches:>7} {part_flops:>15} {top_flops + part_flops:>11} "
               f"{expected[chain]:>6} {str(measured.get(chain)):>8}")
+        totals.append(top_flops + part_flops)
+    spread = max(totals) - min(totals)
+    print(f"chain spread: {min(totals)} to {max(totals)} flops, {spread} apart (at most {args.max_spread})")
+    if spread > args.max_spread:
+        failures.append(f"chains differ by {spread} flops, over {args.max_spread}")
     if failures:
         print("SCAN SHIFT FAILED: " + "; ".join(failures))
         return 1
