@@ -9,7 +9,10 @@ set die_y1 [$die yMax]
 set edge [um 2.0]
 set bus_lo [um [expr {$bus_band - $bus_width}]]
 set bus_hi [um $bus_band]
-set vss_bus_hi [expr {[um $edge_gap_ns] - [um 2.0]}]
+# The rails' TopVia1 stacks at the core's edge reach 0.63 um beyond it, so the VSS bus keeps 2.4 um
+# from the core (TopMetal1 spacing is 1.64 um) and sits 0.4 um nearer the die edge to keep its width.
+set vss_edge [um 1.6]
+set vss_bus_hi [expr {[um $edge_gap_ns] - [um 2.4]}]
 set strap_end [expr {$bus_hi + [um 3.0]}]
 set joint_end [expr {$strap_end + [um 10.0]}]
 
@@ -120,6 +123,7 @@ proc via_array {swire x0 y0 x1 y1} {
 }
 
 set drawn {}
+set arrays {}
 foreach net {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set straps [tm1_straps $net]
@@ -130,8 +134,8 @@ foreach net {VDD VSS} {
     odb::dbSBox_create $swire $tm2 $edge $bus_lo [expr {$die_x1 - $edge}] $bus_hi STRIPE
     odb::dbSBox_create $swire $tm2 $edge [expr {$die_y1 - $bus_hi}] [expr {$die_x1 - $edge}] [expr {$die_y1 - $bus_lo}] STRIPE
   } else {
-    odb::dbSBox_create $swire $tm1 $edge $edge [expr {$die_x1 - $edge}] $vss_bus_hi STRIPE
-    odb::dbSBox_create $swire $tm1 $edge [expr {$die_y1 - $vss_bus_hi}] [expr {$die_x1 - $edge}] [expr {$die_y1 - $edge}] STRIPE
+    odb::dbSBox_create $swire $tm1 $edge $vss_edge [expr {$die_x1 - $edge}] $vss_bus_hi STRIPE
+    odb::dbSBox_create $swire $tm1 $edge [expr {$die_y1 - $vss_bus_hi}] [expr {$die_x1 - $edge}] [expr {$die_y1 - $vss_edge}] STRIPE
   }
 
   foreach column $columns {
@@ -151,7 +155,9 @@ foreach net {VDD VSS} {
     dict incr drawn $net
   }
 
-  # TopVia2 arrays wherever a strap of the net lies under its TopMetal2 strap
+  # TopVia2 arrays wherever a strap of the net lies under its TopMetal2 strap. Straps that overlap in
+  # a column (a joint and a partition pin) are merged first, since separate arrays put cuts over cuts.
+  set spans [dict create]
   foreach strap $straps {
     lassign $strap x0 y0 x1 y1
     if {$net eq "VDD"} {
@@ -161,10 +167,27 @@ foreach net {VDD VSS} {
       set lo [expr {max($y0, $strap_end)}]
       set hi [expr {min($y1, $die_y1 - $strap_end)}]
     }
-    if {$hi > $lo} { via_array $swire $x0 $lo $x1 $hi }
+    if {$hi > $lo} { dict lappend spans [list $x0 $x1] [list $lo $hi] }
+  }
+  dict for {column intervals} $spans {
+    lassign $column x0 x1
+    set merged {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval lo hi
+      if {[llength $merged] > 0 && $lo <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($hi, [lindex $merged end 1])}]
+      } else {
+        lappend merged $interval
+      }
+    }
+    foreach interval $merged {
+      lassign $interval lo hi
+      via_array $swire $x0 $lo $x1 $hi
+      dict incr arrays $net
+    }
   }
 }
-puts "TopMetal2 straps: $drawn"
+puts "TopMetal2 straps: $drawn, TopVia2 arrays: $arrays"
 
 # POWER SOURCES
 # Three taps per rail on each of the north and south edges: west side, vertical arm, east side
