@@ -206,6 +206,21 @@ check-floorplan-selftest: build/erg_part/place.def
 	@if python3 scripts/check_floorplan.py erg_part build/erg_part/bad_rotated.def; then \
 	  echo "selftest FAILED: a rotated macro passed"; exit 1; else echo "selftest passed: the rotated macro was caught"; fi
 
+# POWER SOURCES CHECK
+# The sign-off's [power] sources must be the taps that the top's grid stage draws
+build/erg/power_sources.toml: build/erg/pdn.odb ;
+
+check-power-sources: build/erg/power_sources.toml
+	python3 scripts/check_power_sources.py signoff/erg.toml $<
+
+# The check must fail once one of the drawn taps is moved
+check-power-sources-selftest: build/erg/power_sources.toml
+	python3 scripts/check_power_sources.py --move-first-tap build/erg/bad_power_sources.toml signoff/erg.toml $<
+	@if python3 scripts/check_power_sources.py signoff/erg.toml build/erg/bad_power_sources.toml; then \
+	  echo "selftest FAILED: a moved tap passed"; exit 1; else echo "selftest passed: the moved tap was caught"; fi
+
+.PHONY: check-power-sources check-power-sources-selftest
+
 # BENCH RUNS IN THE TEAM'S SIMULATOR
 bench-sim:
 	$(run_bench_sim)

@@ -49,16 +49,16 @@ output_pct = [0.0, 25.0]
 models = ["tb/models/sg13g2_slgcp_1.sv"]
 
 # POWER
-# Taps on the north and south edge buses, as the floorplan of the top places them (west side, vertical arm,
-# east side). They follow the die outline and must be copied again whenever the outline changes.
+# Taps on the north and south edge buses, as the grid stage draws them (west side, vertical arm, east side).
+# make check-power-sources holds this list to the grid stage's own.
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 sources.VDD = [["TopMetal2", 100.00, 25.00], ["TopMetal2", 1254.24, 25.00], ["TopMetal2", 2408.48, 25.00],
-               ["TopMetal2", 100.00, 3259.82], ["TopMetal2", 1254.24, 3259.82], ["TopMetal2", 2408.48, 3259.82]]
+               ["TopMetal2", 100.00, 3101.06], ["TopMetal2", 1254.24, 3101.06], ["TopMetal2", 2408.48, 3101.06]]
 sources.VSS = [["TopMetal1", 100.00, 6.00], ["TopMetal1", 1254.24, 6.00], ["TopMetal1", 2408.48, 6.00],
-               ["TopMetal1", 100.00, 3278.82], ["TopMetal1", 1254.24, 3278.82], ["TopMetal1", 2408.48, 3278.82]]
+               ["TopMetal1", 100.00, 3120.06], ["TopMetal1", 1254.24, 3120.06], ["TopMetal1", 2408.48, 3120.06]]
 
 # TEST LOGIC
 [[inserted]]
