@@ -16,10 +16,29 @@ proc read_top_stage {stage} {
   read_db $build/$stage.odb
 }
 
-# Functional constraints behind the tree
+# Functional constraints behind the tree, as the flow reads them. The test modes clock clk, pclk and
+# tck in phase, so hold between them is timed there, while the functional constraints leave it out:
+# the flow reads a copy without those hold exceptions and repairs these paths as well. The sign-off's
+# extraction reads the routed wires about 15 % heavier than the flow's, so the flow also keeps slews
+# under 2.1 ns and loads under 255 fF, 85 % of what most cells allow (2.5 ns and 300 fF).
 proc set_clocked_view {} {
+  global build sdc_file
   set ::clock_tree_built 1
+  set in [open $sdc_file]
+  set constraints [read $in]
+  close $in
+  set dropped [regsub -all -line {^set_false_path -hold -from \[get_clocks \w+\] -to \[get_clocks \w+\]\s*$} \
+    $constraints {} constraints]
+  if {$dropped == 0} { error "no hold exception between clocks in $sdc_file" }
+  set functional $sdc_file
+  set sdc_file $build/clocked_view.sdc
+  set out [open $sdc_file w]
+  puts -nonewline $out $constraints
+  close $out
   set_timing_view
+  set sdc_file $functional
+  set_max_transition 2.1 [current_design]
+  set_max_capacitance 0.255 [current_design]
 }
 
 proc ns {seconds} {

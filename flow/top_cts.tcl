@@ -39,6 +39,13 @@ set root_inst [$block findInst [get_full_name $root]]
 puts "clock root [$root_inst getName] at [lmap value [$root_inst getLocation] {dbu $value}] um,\
   fanout [expr {[llength [[[$root_inst findITerm X] getNet] getITerms]] - 1}]"
 
+# LONG WIRES
+# Nets between the partitions and the spine run up to 3 mm. They are cut here because the repair at
+# global route no longer cuts routed nets for length, and after the tree because cut before it they
+# moved the clock gates' branches, which broke hold between the APB and core registers in the test
+# modes. The margins allow for the sign-off's extraction, which reads these wires heavier.
+repair_design -max_wire_length 800 -slew_margin 30 -cap_margin 35
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03

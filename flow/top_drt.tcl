@@ -69,8 +69,16 @@ check_placement -verbose
 lassign [count_markers $build/top_drt_drc_final.rpt] signal_markers supply_markers
 puts "router markers: $signal_markers on signal nets, $supply_markers on supply nets ($grid_supply before routing)"
 set antenna_violations [check_antennas -report_file $build/top_drt_antennas.rpt]
-set wiring_faults [check_wiring]
-puts "antenna violations: $antenna_violations, wiring faults: $wiring_faults"
+# A ring is a net's wire closed on itself through a cell's pin, as where a wire and a via meet one
+# Metal1 pin at both its ends: no open and no short, and the router draws the same ring again when
+# the net is routed anew. Rings are listed but stop nothing.
+sta::redirect_string_begin
+set wiring_faults [check_wiring -verbose]
+set wiring_report [sta::redirect_string_end]
+puts -nonewline $wiring_report
+set rings [llength [regexp -all -inline -line {^Loop } $wiring_report]]
+set wiring_faults [expr {$wiring_faults - $rings}]
+puts "antenna violations: $antenna_violations, wiring faults: $wiring_faults, rings: $rings"
 
 # A layout with violations is kept for a look, under another name, and ends the stage
 set violations [expr {$signal_markers + max(0, $supply_markers - $grid_supply)}]

@@ -11,9 +11,9 @@ set_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 # input pins and beside each gate on a net that it drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode {net x y} {
+proc add_diode {net x y {prefix partition_diode}} {
   global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -60,10 +60,10 @@ estimate_parasitics -global_routing
 report_corners top_grt_routed
 
 # TIMING REPAIR
-# Wires are left at the library's longest length: cut at 400 um, as in the partition, the paths
-# from scan_en across the die to the APB registers came out 0.4 ns late
+# Long wires are cut after the tree. The global routes read slews and loads well below what the
+# detailed routes come to at sign-off, so the margins are wide.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 45 -cap_margin 40
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
@@ -74,10 +74,36 @@ global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_placement
 global_route -end_incremental -verbose
+
+# The repair adds no diode on a few input port nets that cross TopMetal1 to their first gate, so
+# each gate still over the ratio gets a diode beside it, as the partition's inputs do
+set report_file $build/top_grt_antennas.rpt
+if {[check_antennas -report_file $report_file] > 0} {
+  set report [open $report_file]
+  set net ""
+  set pin ""
+  set gates {}
+  while {[gets $report line] >= 0} {
+    regexp {^Net:\s+(\S+)} $line -> net
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    if {[string match *VIOLATED* $line]} { dict set gates $pin $net }
+  }
+  close $report
+  global_route -start_incremental
+  dict for {pin name} $gates {
+    set gate [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    set box [$gate getBBox]
+    add_diode [$block findNet $name] [$box xMin] [$box yMin] gate_diode
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental -verbose
+  puts "diodes beside gates left over the ratio: [dict size $gates]"
+}
 check_placement -verbose
 global_connect
 
-set antenna_violations [check_antennas -report_file $build/top_grt_antennas.rpt]
+set antenna_violations [check_antennas -report_file $report_file]
 if {$antenna_violations > 0} { error "$antenna_violations antenna violations after repair" }
 
 # REPORTS
