@@ -23,12 +23,37 @@ estimate_parasitics -global_routing
 report_timing_summary grt_routed
 
 # TIMING REPAIR
-# Slew is repaired with a margin, and long wires are cut, since the sign-off extraction reads long
-# wires slower than the global routes do
+# Slew and load are repaired with margins, and long wires are cut, since the sign-off extraction reads long
+# wires slower than the global routes do and adds 12% to every capacitance at the slow corner
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 400
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
+
+# MEMORY OUTPUTS
+# A memory's outputs allow 64 fF, which the global routes read low. A net whose loads repair moved
+# far from the memory's pin is driven through a buffer just below the pin instead.
+set reach [um 150]
+set buffered 0
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} { continue }
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} { continue }
+    lassign [$iterm getAvgXY] found px py
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} { continue }
+      lassign [$load getAvgXY] found lx ly
+      set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+    }
+    if {$far <= $reach} { continue }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [dbu $px] [dbu [expr {$py - [um 20]}]]] \
+      -buffer_name memory_out_$buffered -net_name memory_out_$buffered
+    incr buffered
+  }
+}
+puts "memory outputs buffered at the pin: $buffered"
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental -verbose
