@@ -34,7 +34,10 @@ for path in gds_paths:
 placed = {layout.cell(index).name for index in top.called_cells()} & macros
 missing = sorted(placed - drawn)
 
-layout.write(out)
+# Without time stamps the same layout always streams to the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"{out}: top cell {top.name}, {len(placed)} kinds of cells placed")
 if missing:
     print("cells without a drawn layout: " + " ".join(missing))
