@@ -57,33 +57,3 @@ proc report_hold_share {} {
   puts "cell area [format %.0f $cell_area] um2, hold buffers [format %.0f $hold_area] um2\
     ([format %.2f [expr {100.0 * $hold_area / $cell_area}]] %)"
 }
-
-# Every port that switches needs a buffer or inverter next to it. Repairs take out buffers that no
-# longer pay, so a port that meets other cells gets a buffer of its own, kept by dont_touch.
-proc buffer_bare_ports {} {
-  set block [ord::get_db_block]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-  }
-  set added 0
-  foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} { continue }
-    # an input's loads, or an output's driver
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] != ([$term getIoType] eq "OUTPUT")} { continue }
-      set master [[$iterm getInst] getMaster]
-      if {[$master getName] eq "sg13g2_antennanp"} { continue }
-      if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} { set bare 1 }
-    }
-    if {!$bare} { continue }
-    set name [regsub -all {\W} [$term getName] _]
-    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_$name \
-      -net_name port_$name]
-    set_dont_touch $buffer
-    incr added
-  }
-  puts "port buffers added: $added"
-}
