@@ -366,7 +366,7 @@ sizes-selftest: $(SIZES)
 
 # Floorplan targets on the final layouts, and the top's supply taps
 check-floorplan-final: build/erg_part/final.def build/erg/final.def
-	@status=0; for level in erg_part erg; do python3 scripts/check_floorplan.py $$level build/$$level/final.def || status=1; \
+	@status=0; for level in erg_part erg; do python3 scripts/check_floorplan.py --routed $$level build/$$level/final.def || status=1; \
 	  done; exit $$status
 
 # The taps of VDD listed as VSS and those of VSS as VDD

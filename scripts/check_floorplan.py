@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow settings to the floorplan targets of the partition or the top.
 
     check_floorplan.py LEVEL PLACED.def [POWER_SOURCES.toml]    the top's supply taps, beside the DEF by default
+    check_floorplan.py --routed LEVEL FINAL.def [...]             utilization is then reported, not judged
     check_floorplan.py --rotate-first-macro BAD.def PLACED.def    writes a copy with one macro turned
 
 Prints every item as PASS or FAIL and exits 1 on any FAIL, or when the check cannot run.
@@ -34,6 +35,9 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
         if not ok:
             self.failed += 1
+
+    def figure(self, name, detail):
+        print(f"INFO  {name}: {detail}")
 
 
 # INPUTS
@@ -199,14 +203,19 @@ def cell_area(design, sizes):
 
 # CHECKS
 
-def check_common(report, level, design, sizes, cfg):
+def check_common(report, level, design, sizes, cfg, routed):
     unplaced = [name for name, c in design["components"].items() if not c["placed"]]
     report.item("placement", not unplaced, f"{len(design['components'])} instances, {len(unplaced)} unplaced")
 
+    # The utilization targets hold for the placed design. After routing the figure includes the clock tree,
+    # hold and repair buffers and antenna diodes, and is reported alone.
     target = cfg["util_target"]
     util = cell_area(design, sizes) / row_area(design["rows"])
-    report.item("utilization", abs(util - target) <= UTIL_TOLERANCE,
-                f"{util * 100:.1f}% of the rows (target {target * 100:.0f}% +/- {UTIL_TOLERANCE * 100:.0f})")
+    detail = f"{util * 100:.1f}% of the rows (target {target * 100:.0f}% +/- {UTIL_TOLERANCE * 100:.0f} at placement)"
+    if routed:
+        report.figure("utilization after routing", detail)
+    else:
+        report.item("utilization", abs(util - target) <= UTIL_TOLERANCE, detail)
 
     layers = str(cfg.get("signal_layers", ""))
     wanted = f"Metal1-{SIGNAL_TOP_LAYER[level]}"
@@ -387,6 +396,9 @@ def rotate_first_macro(bad_path, def_path):
 
 
 def main():
+    routed = "--routed" in sys.argv
+    if routed:
+        sys.argv.remove("--routed")
     if len(sys.argv) == 4 and sys.argv[1] == "--rotate-first-macro":
         rotate_first_macro(sys.argv[2], sys.argv[3])
         return 0
@@ -401,7 +413,7 @@ def main():
         sizes = read_lef_sizes(lefs)
         cfg = read_cfg(level)
         design = read_def(def_path)
-        check_common(report, level, design, sizes, cfg)
+        check_common(report, level, design, sizes, cfg, routed)
         (check_partition if level == "erg_part" else check_top)(report, design, sizes, cfg)
         if level == "erg":
             check_taps(report, design, sources_path)
