@@ -31,6 +31,7 @@ report_timing_summary cts_tree
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
+remove_dead_cells
 detailed_placement
 check_placement -verbose
 

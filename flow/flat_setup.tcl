@@ -41,7 +41,7 @@ foreach partition $partitions {
 }
 
 # Every driver must have its parasitics, or a net missing from a SPEF would be timed as ideal
-report_parasitic_annotation > $out/annotation_${mode}_$corner.rpt
+report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$corner.rpt
 set report [open $out/annotation_${mode}_$corner.rpt]
 set text [read $report]
 close $report

@@ -27,8 +27,9 @@ report_timing_summary grt_routed
 # wires slower than the global routes do and adds 12% to every capacitance at the slow corner
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 400
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.45
 repair_timing -hold -hold_margin 0.03
+remove_dead_cells
 
 # MEMORY OUTPUTS
 # A memory's outputs allow 64 fF, which the global routes read low. A net whose loads repair moved

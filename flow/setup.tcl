@@ -82,3 +82,26 @@ proc buffer_bare_ports {} {
   }
   puts "port buffers added: $added"
 }
+
+# Repairs can leave a cell whose outputs reach nothing. Such cells and their output nets are removed.
+proc remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      lappend outputs $net
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+    }
+    if {$outputs eq {} || $loaded || [[$inst getMaster] isBlock]} { continue }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    incr removed
+  }
+  puts "dead cells removed: $removed"
+}

@@ -49,6 +49,7 @@ repair_design -max_wire_length 800 -slew_margin 30 -cap_margin 35
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
+remove_dead_cells
 detailed_placement
 
 # ROOM FOR ROUTES

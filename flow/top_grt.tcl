@@ -66,6 +66,7 @@ global_route -start_incremental
 repair_design -slew_margin 45 -cap_margin 40
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
+remove_dead_cells
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental -verbose
