@@ -43,7 +43,10 @@ puts "clock root [$root_inst getName] at [lmap value [$root_inst getLocation] {d
 # Nets between the partitions and the spine run up to 3 mm. They are cut here because the repair at
 # global route no longer cuts routed nets for length, and after the tree because cut before it they
 # moved the clock gates' branches, which broke hold between the APB and core registers in the test
-# modes. The margins allow for the sign-off's extraction, which reads these wires heavier.
+# modes. The margins allow for the sign-off's extraction, which reads these wires heavier. Slews are
+# held to 0.8 ns, well below the cells' limit, since the APB read paths ran through small cells
+# driving long wires with 1.4 ns slews, and the sign-off read them about 1 ns slower than the flow.
+set_max_transition 0.8 [current_design]
 repair_design -max_wire_length 800 -slew_margin 30 -cap_margin 35
 
 # TIMING REPAIR

@@ -63,6 +63,7 @@ report_corners top_grt_routed
 # Long wires are cut after the tree. The global routes read slews and loads well below what the
 # detailed routes come to at sign-off, so the margins are wide.
 global_route -start_incremental
+set_max_transition 0.8 [current_design]
 repair_design -slew_margin 45 -cap_margin 40
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
