@@ -60,8 +60,14 @@ step top_routed_slack routed_slack build/erg/top_drt.log top_drt
 # final netlists against the RTL, then from X after reset; each self-test must see its check fail
 step equivalence make equiv-erg_part equiv-erg equiv-selftest
 step xcheck make xcheck xcheck-selftest
+# scan chains shifted on the final netlists, lengths held together
+step scan_shift make scan-shift-erg_part scan-shift-erg
+step scan_shift_selftest make scan-shift-selftest-erg_part scan-shift-selftest-erg scan-balance-selftest
 step floorplan_check make check-floorplan
 step floorplan_check_selftest make check-floorplan-selftest
+step power_sources_check make check-power-sources check-power-sources-selftest
+# timing, clock arrivals, hold buffers and sizes across both levels, with their self-tests
+step own_checks make own-checks
 step signoff_early_erg_part signoff_step build/ci/early_erg_part signoff/erg_part.toml --early build/erg_part/place.def --out build/signoff/ci_early_erg_part
 step signoff_early_erg signoff_step build/ci/early_erg signoff/erg.toml --early build/erg/place.def --out build/signoff/ci_early_erg
 
