@@ -39,6 +39,45 @@ set root_inst [$block findInst [get_full_name $root]]
 puts "clock root [$root_inst getName] at [lmap value [$root_inst getLocation] {dbu $value}] um,\
   fanout [expr {[llength [[[$root_inst findITerm X] getNet] getITerms]] - 1}]"
 
+# TEST CLOCK BALANCE
+# In shift and capture the tester drives clk, pclk and tck in phase. The core clock's tree is balanced
+# against the partitions and reaches the top's registers about 0.5 ns after the smaller pclk and tck
+# trees, which every path from pclk or tck into clk would have to make up in hold buffers. Buffers at
+# the root of pclk and tck take their registers to the core clock's mean arrival instead.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[get_property [get_cells -of_objects $pin] is_hierarchical] || [get_property [get_cells -of_objects $pin] is_macro]} { continue }
+    # a register on the falling edge sees the rising source edge as a fall
+    set times {}
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && abs($value) < 1e6} { lappend times $value }
+    }
+    if {$times eq {}} { continue }
+    set time [tcl::mathfunc::min {*}$times]
+    set total [expr {$total + $time}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set target [mean_arrival clk]
+foreach clock {pclk tck} {
+  set added 0
+  while {[mean_arrival $clock] < $target - 0.08 && $added < 12} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set buffer [insert_buffer -net [$port_net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ${clock}_delay_$added -net_name ${clock}_delay_$added]
+    set_dont_touch $buffer
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "%s balanced to the core clock: %d buffers, mean arrival %.3f ns against %.3f ns" \
+    $clock $added [mean_arrival $clock] $target]
+}
+
 # LONG WIRES
 # Nets between the partitions and the spine run up to 3 mm. They are cut here because the repair at
 # global route no longer cuts routed nets for length, and after the tree because cut before it they
