@@ -39,6 +39,10 @@ proc set_clocked_view {} {
   set sdc_file $functional
   set_max_transition 2.1 [current_design]
   set_max_capacitance 0.255 [current_design]
+  # With the bypass in the test modes, rst_n reaches the partitions' registers through their pins, which
+  # the partition's view does not time. Of the 10 ns that the test modes give it, the partitions take 8
+  # from their pins, so the top's branch to those pins is held to 2 ns.
+  set_max_delay -ignore_clock_latency 2.0 -to [get_pins u_part_*/rst_n]
 }
 
 proc ns {seconds} {
