@@ -66,8 +66,17 @@ step scan_shift_selftest make scan-shift-selftest-erg_part scan-shift-selftest-e
 step floorplan_check make check-floorplan
 step floorplan_check_selftest make check-floorplan-selftest
 step power_sources_check make check-power-sources check-power-sources-selftest
-# timing, clock arrivals, hold buffers and sizes across both levels, with their self-tests
-step own_checks make own-checks
+# timing, clock arrivals, hold buffers and sizes across both levels, with their self-tests; the checks
+# that fail must be exactly those listed as own:CHECK in signoff/pending
+own_checks() {
+  make own-checks
+  local failing listed
+  failing=$(sed -n 's/^own checks failed://p' build/ci/own_checks.log | tr ' ' '\n' | sed '/^$/d' | sort)
+  listed=$(sed -n 's/^own:\([^ ]*\) .*/\1/p' signoff/pending | sort)
+  echo "failing: ${failing:-none}; listed: ${listed:-none}"
+  [ "$failing" = "$listed" ]
+}
+step own_checks own_checks
 step signoff_early_erg_part signoff_step build/ci/early_erg_part signoff/erg_part.toml --early build/erg_part/place.def --out build/signoff/ci_early_erg_part
 step signoff_early_erg signoff_step build/ci/early_erg signoff/erg.toml --early build/erg/place.def --out build/signoff/ci_early_erg
 

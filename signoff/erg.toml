@@ -76,10 +76,10 @@ extra_rules = false
 
 # TEST LOGIC
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and the top's chain segments are inserted after synthesis, and the RTL passes the partitions' scan_out straight to the ports"
+reason = "scan flops, lockup latches and the top's chain segments are inserted after synthesis, and the RTL passes the partitions' scan_out straight to the ports. Each partition's scan_in now comes from the end of a top segment through a lockup latch instead of a port; the partition reads it only while scan_en is high, so it is held in function"
 
 [[allow]]
 what = "latch"
