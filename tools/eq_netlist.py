@@ -37,6 +37,22 @@ def change_gate(text, old_cell, new_cell, index):
     return text[:match.start()] + match.group(1) + new_cell + match.group(2) + match.group(3) + text[match.end():]
 
 
+def tie_input(text, cell, pin, width):
+    # every instance of cell gets its pin tied low, in place of whatever drove it
+    starts = list(re.finditer(rf"^\s*{re.escape(cell)}\s+(\S+)\s*\(", text, re.M))
+    if not starts:
+        sys.exit(f"no instance of {cell}")
+    connection = re.compile(rf"\.{re.escape(pin)}\s*\((?:[^()]|\([^()]*\))*\)")
+    for match in reversed(starts):
+        end = text.index(");", match.end())
+        block, count = connection.subn(f".{pin}({width}'b0)", text[match.end():end], count=1)
+        if count != 1:
+            sys.exit(f"no connection of {pin} on {match.group(1)}")
+        text = text[:match.end()] + block + text[end:]
+    print(f"tied {pin} low on {len(starts)} instances of {cell}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -44,12 +60,16 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--drop-port", action="append", default=[])
     parser.add_argument("--change-gate", nargs=3, metavar=("CELL", "NEW_CELL", "INDEX"))
+    parser.add_argument("--tie-input", nargs=3, metavar=("CELL", "PIN", "WIDTH"))
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
     if args.drop_port:
         text = drop_ports(text, args.top, args.drop_port)
+    if args.tie_input:
+        cell, pin, width = args.tie_input
+        text = tie_input(text, cell, pin, int(width))
     if args.change_gate:
         old_cell, new_cell, index = args.change_gate
         text = change_gate(text, old_cell, new_cell, int(index))

@@ -37,7 +37,17 @@ done
 gatesyn ref --top "$level" --lib "$cell_lib" --lib "$sram_lib" "${box_args[@]}" --remove-port scan_out \
   --ignore-assertions --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
   || { tail "$work/ref.log"; exit 4; }
-python3 tools/eq_netlist.py "$netlist" "$work/in/net.v" --top "$level" --drop-port scan_out "${change[@]}"
+# A partition reads scan_in only while scan_en is high. At the top its scan_in comes from a port in the
+# RTL and from the end of a top segment in the netlist, so both sides tie it low.
+tie=()
+for box in "${boxes[@]}"; do
+  [ "$box" = erg_part ] && tie=(--tie-input erg_part scan_in 5)
+done
+if [ "${#tie[@]}" -gt 0 ]; then
+  python3 tools/eq_netlist.py "$work/in/ref.v" "$work/in/ref_tied.v" --top "$level" "${tie[@]}"
+  mv "$work/in/ref_tied.v" "$work/in/ref.v"
+fi
+python3 tools/eq_netlist.py "$netlist" "$work/in/net.v" --top "$level" --drop-port scan_out "${tie[@]}" "${change[@]}"
 
 # JOB
 clock_list=$(printf "'%s', " "${clocks[@]}")
