@@ -252,7 +252,13 @@ doc/images/%_placed.png: build/%/place.def flow/picture.tcl
 	$(call shrink_picture,build/$*/placed_full.png,$@)
 	@ls -l $@
 
-pictures: doc/images/erg_part_placed.png doc/images/erg_placed.png
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_picture,$*,final,$(CURDIR)/build/$*/routed_full.png)
+	$(call shrink_picture,build/$*/routed_full.png,$@)
+	@ls -l $@
+
+pictures: doc/images/erg_part_placed.png doc/images/erg_placed.png doc/images/erg_part_routed.png doc/images/erg_routed.png
 
 # FLOORPLAN CHECK
 check-floorplan: build/erg_part/place.def build/erg/place.def
