@@ -19,11 +19,15 @@ if {$view ne "abstract"} {
 read_db $build/final.odb
 
 # ABSTRACT
-# The abstract is trimmed in two ways. TopMetal1 holds only the supply straps, which are pins, so the
-# merged blockage over them is dropped and the top's TopVia2 arrays and TopMetal1 wires meet pins alone.
-# The blockage also covers the partition's own wire where it leaves each pin, which the router took for
-# another net's metal beside the top's wire on that pin. Only the pin's own net can lie closer to the
-# pin than the layer's spacing, so the blockage is cleared that far around every pin.
+# Metal1 to Metal5 are blocked over the whole partition, so the top routes no signal across it below
+# TopMetal1. TopMetal1 holds only the supply straps, which are pins, so its blockage is dropped and the
+# top's TopVia2 arrays and TopMetal1 wires meet pins alone.
+# The blockage would also cover the partition's own wire where it leaves each pin, which the router
+# takes for another net's metal beside the top's wire on that pin. Only the pin's own net can lie closer
+# to the pin than the layer's spacing, so the blockage is cleared that far around every pin.
+# The via layers stay blocked everywhere, pins included. A top via on the end of a pin has a pad wider
+# than the pin, and beside the partition's wire from that pin, which the top cannot see, the pad left
+# a notch of 0.175 um (M2.b, M4.b). The top's wires now reach each pin on the pin's own layer.
 proc subtract {rect hole} {
   lassign $rect x0 y0 x1 y1
   lassign $hole a0 b0 a1 b1
@@ -39,7 +43,7 @@ proc subtract {rect hole} {
 }
 
 if {$view eq "abstract"} {
-  write_abstract_lef $views/$level.raw.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.raw.lef
   set in [open $views/$level.raw.lef]
   set lines [split [read $in] "\n"]
   close $in
@@ -60,13 +64,19 @@ if {$view eq "abstract"} {
     }
   }
 
+  set die [[ord::get_db_block] getDieArea]
   set out [open $views/$level.lef w]
   set in_obs 0
   set layer ""
-  set cleared 0
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      foreach cut {Via1 Via2 Via3 Via4} {
+        puts $out "    LAYER $cut ;"
+        puts $out "     RECT  0 0 [format {%.3f %.3f} [dbu [$die dx]] [dbu [$die dy]]] ;"
+      }
+    }
     if {[regexp {^\s*END\s*$} $line]} { set in_obs 0; set layer "" }
     if {$in_obs && $layer eq "TopMetal1" && ![regexp {^\s*END\s*$} $line]} { continue }
     if {$in_obs && [info exists windows($layer)] && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]} {
@@ -74,7 +84,6 @@ if {$view eq "abstract"} {
       foreach window $windows($layer) {
         set pieces [concat {*}[lmap piece $pieces {subtract $piece $window}]]
       }
-      if {$pieces ne [list [list $x0 $y0 $x1 $y1]]} { incr cleared }
       foreach piece $pieces {
         puts $out "${indent}RECT [format {%.3f %.3f %.3f %.3f} {*}$piece] ;"
       }
@@ -83,7 +92,8 @@ if {$view eq "abstract"} {
     puts $out $line
   }
   close $out
-  puts "abstract: blockage cleared around pins in $cleared shapes"
+  set cleared [llength [concat {*}[lmap layer [array names windows] {set windows($layer)}]]]
+  puts "abstract: blockage cleared around $cleared pin shapes, via layers blocked throughout"
 } else {
   # TIMING VIEW
   # Routed parasitics and a propagated clock, so that the model carries the partition's own tree
