@@ -587,6 +587,10 @@ The clock root is at the die centre. A trunk runs from ``clk`` on the west edge 
 the four partition clock pins, all near the centre, and the top's registers. Across both levels the skew target is 0.6 ns and
 the insertion delay at most 5.1 ns. Macro clock pins are clocked early enough to leave the ``A_DOUT`` path its margin.
 
+In ``shift`` and ``capture`` the tester drives ``clk``, ``pclk`` and ``tck`` in phase, so paths between them are timed for
+hold. The ``pclk`` and ``tck`` trees are much smaller than the core clock's, which is balanced against the partitions, so
+buffers at their roots bring their registers to the core clock's mean arrival.
+
 
 Size
 ----
@@ -597,7 +601,7 @@ and about 13,500 at the top, so about 126,000 in all. The top is smaller than es
 computes one image at a time with iterative units. The run records and the README give the counts of each run.
 
 The partition's rows are sized from the placed cell area at 62%, with scan flip-flops of 64 um2 and about 4% of repair
-buffers, which gives a partition of 1,198 x 1,452 um and a die of 2,508 x 3,160 um (7.9 mm2), against about 6.9 mm2 in the
+buffers, which gives a partition of 1,198 x 1,433 um and a die of 2,508 x 3,126 um (7.8 mm2), against about 6.9 mm2 in the
 first estimate and "about 6.5 mm2" in the requirements. The difference is the area per cell: the placed cells of a
 partition take about 0.66 mm2 (23 um2 a cell), which needs about 1.06 mm2 of rows at 62% beside the macros and their
 halos, where the first estimate assumed about 0.87 mm2.
