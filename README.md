@@ -40,7 +40,7 @@ fast corners. The project's own checks across the hierarchy pass except the top'
 | RTL lines and branches covered | 90% | partition 99.0% and 98.6%, top 98.8% and 95.5% | R5, T4 |
 | Mutants caught, all and control | 85% and 70% | partition 90% and 95%, top 96.7% and 90% | R5, T4 |
 | Memory BIST on 16 macros | passes on the final netlist | bench run mbist passes in gate simulation of both final netlists | R5, T4 |
-| Equivalence | final netlists equal to the RTL | proved at both levels (scan held off) | own checks |
+| Equivalence | final netlists equal to the RTL | proved at both levels (scan held off), and by the sign-off's equiv and rtl | make equiv-*, R5, T4 |
 | Router and DRC violations | none | 0 and 0 at both levels | R5, T4 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | R5, T4 |
 
