@@ -20,6 +20,13 @@ run_stage = env LEVEL=$(1) SDC=$(3) THREADS=$(THREADS) $(PNR) -exit -no_splash -
 run_view = env LEVEL=$(1) SDC=$(3) VIEW=$(2) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS) \
            -log build/$(1)/views/$(2).log flow/views.tcl > /dev/null
 
+# The top's hand-off views, one session each: VIEW is a corner. laypnr's write_abstract_lef stops with a
+# panic (index out of bounds in abstract_lef.rs) on the top, so OpenROAD writes that abstract from the DEF.
+run_top_abstract = $(VIEWER) -no_splash -exit flow/top_abstract.tcl > build/erg/views/abstract.log 2>&1
+# $(call run_top_view,VIEW,SDC)
+run_top_view = env LEVEL=erg SDC=$(2) VIEW=$(1) THREADS=$(THREADS) $(PNR) -exit -no_splash -threads $(THREADS) \
+               -log build/erg/views/$(1).log flow/top_views.tcl > /dev/null
+
 # Pictures: laypnr draws none, so OpenROAD reads the stage's DEF off screen
 VIEWER := openroad
 # $(call run_picture,LEVEL,STAGE,IMAGE)
