@@ -166,6 +166,44 @@ build/erg/scan_chains.tsv: build/erg/top_scan.odb ;
 
 scan-erg: build/erg/top_scan.odb
 
+# HAND-OFF VIEWS OF THE TOP
+# For chip integration: the top's abstract, its layout and a timing view a corner, each in a session
+# of its own, with its final netlist, SPEF and constraints beside them
+TOP_VIEWS := build/erg/views
+TOP_VIEW_INPUTS := build/erg/final.odb $(TOP_VIEWS)/erg.sdc flow/top_views.tcl $(FLOW_COMMON) flow/erg.cfg.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/erg_part_$(corner).lib)
+
+$(TOP_VIEWS)/erg.sdc: $(call sdc,erg)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+build/erg/views.sum: $(TOP_VIEW_INPUTS) FORCE
+	$(call update_sum,$@,$(TOP_VIEW_INPUTS))
+
+$(TOP_VIEWS)/erg.lef: build/erg/final.def build/erg_part/views/erg_part.lef flow/top_abstract.tcl
+	@mkdir -p $(@D)
+	@$(run_top_abstract) || (tail build/erg/views/abstract.log; false)
+	@grep -c '^  PIN ' $@ | sed 's/^/top abstract pins: /'
+
+$(TOP_VIEWS)/erg_%.lib: build/erg/views.sum
+	@$(call run_top_view,$*,$(TOP_VIEWS)/erg.sdc)
+	@grep -E '^worst slack' $(TOP_VIEWS)/$*.log
+
+$(TOP_VIEWS)/erg.gds: build/erg/final.gds
+	cp $< $@
+
+HANDOFF := build/handoff
+handoff: $(TOP_VIEWS)/erg.lef $(TOP_VIEWS)/erg.gds $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/erg_$(corner).lib) \
+  build/erg/final.v build/erg/final.spef build/erg_part/final.v build/erg_part/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_VIEWS)/erg.lef $(TOP_VIEWS)/erg.gds $(TOP_VIEWS)/erg_*.lib $(HANDOFF)/
+	cp build/erg/final.v $(HANDOFF)/erg.v
+	cp build/erg/final.spef $(HANDOFF)/erg.spef
+	cp build/erg_part/final.v $(HANDOFF)/erg_part.v
+	cp build/erg_part/final.spef $(HANDOFF)/erg_part.spef
+	for mode in func shift capture; do cp constraints/$$mode/erg.sdc $(HANDOFF)/erg_$$mode.sdc; done
+	@ls $(HANDOFF)
+
 # TOP CLOCK TREE AND ROUTING
 # The top goes on from its scan stitching, timing the partitions by their views at slow and fast, on 8 threads
 TOP_STAGES := top_cts top_grt top_drt
@@ -446,7 +484,7 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: FORCE signoff bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
+.PHONY: FORCE signoff handoff bench-sim ci pictures check-floorplan check-floorplan-selftest tool-versions \
         $(foreach level,$(LEVELS),synth-$(level) place-$(level)) cts-erg_part grt-erg_part route-erg_part final-erg_part \
         views-erg_part cts-erg grt-erg route-erg final-erg netlist-erg_part netlist-erg \
         $(foreach level,$(LEVELS),equiv-$(level) equiv-selftest-$(level)) equiv-selftest xcheck xcheck-selftest
