@@ -52,18 +52,19 @@ extra rules, which the sign-off leaves out at a release of this size, ran on the
 Closed: the specification and interface description (`doc/`), the review table with every finding and its test, the
 bit-exact reference model and its generated cases, the RTL (frozen), the self-checking testbench, constraints for `func`,
 `shift` and `capture` at both levels, scan stitching with shift simulation at both levels, the flow to GDS at both levels,
-a whole sign-off run of each level that passes, recorded in `runs/signoff.csv`, and the project's own checks: flat timing,
+a whole sign-off run of each level that passes, recorded in `runs/signoff.csv`, the hand-off views (`make handoff`), and the project's own checks: flat timing,
 clock spread and insertion over both levels, hold buffers, sizes, the floorplan and taps, equivalence and a four-state run
 after reset, each with a self-test that fails on a bad input.
 
 Open: the top's hold buffers, 2.07% of its cell area against 2% (the chip as a whole has 1.23%), listed in `signoff/pending`
-as `own:hold-buffers`. The top's thinnest setup path has +0.018 ns. The top's LEF and Liberty views for chip integration
-are not written yet; the partition's are. Surviving mutants and why no port reaches them are in the run records.
+as `own:hold-buffers`. The top's thinnest setup path has +0.018 ns. The kit's extra DRC rules and its density rules
+were not run on the top. Surviving mutants and why no port reaches them are in the run records.
 
 ## Building and testing
 
     make ci                  # the test command that CI runs (.ci/run)
     make signoff             # every level to GDS, the sign-off command on both levels, then the own checks
+    make handoff             # the top's LEF, GDS, Liberty by corner, both netlists and SPEF, SDC by mode
     make place-erg           # synthesis to placement, partition first, then the top
     make final-erg_part      # the partition to a routed layout and GDS
     make final-erg           # the partition's views, then the top to a routed layout and GDS
@@ -93,8 +94,8 @@ and the steps that each runs are described in [tools/README.rst](tools/README.rs
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | generated stimulus and expected feeds |
 | `constraints/` | SDC by mode and level |
-| `flow/`, `scripts/` | layout scripts by stage, the floorplan check, CI |
+| `flow/`, `scripts/` | layout scripts by stage, scan stitching, the checks across levels, the floorplan check, CI |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, review table, port budgets, pictures |
 | `runs/` | the table of runs and their records |
-| `tools/` | tool-specific make include and synthesis script |
+| `tools/` | tool-specific make include, synthesis script and equivalence job |
