@@ -50,11 +50,11 @@ extra rules, which the sign-off leaves out at a release of this size, ran on the
 ## Closed and open
 
 Closed: the specification and interface description (`doc/`), the review table with every finding and its test, the
-bit-exact reference model and its generated cases, the RTL (frozen), the self-checking testbench, constraints for `func`,
-`shift` and `capture` at both levels, scan stitching with shift simulation at both levels, the flow to GDS at both levels,
-a whole sign-off run of each level that passes, recorded in `runs/signoff.csv`, the hand-off views (`make handoff`), and the project's own checks: flat timing,
-clock spread and insertion over both levels, hold buffers, sizes, the floorplan and taps, equivalence and a four-state run
-after reset, each with a self-test that fails on a bad input.
+bit-exact reference model and its generated cases, the RTL (frozen), the self-checking testbench, constraints for
+`func`, `shift` and `capture` at both levels, scan stitching with shift simulation at both levels, the flow to GDS at
+both levels, a whole sign-off run of each level that passes, recorded in `runs/signoff.csv`, the hand-off views (`make
+handoff`), and the project's own checks: flat timing, clock spread and insertion over both levels, hold buffers, sizes,
+the floorplan and taps, equivalence and a four-state run after reset, each with a self-test that fails on a bad input.
 
 Open: the top's hold buffers, 2.07% of its cell area against 2% (the chip as a whole has 1.23%), listed in `signoff/pending`
 as `own:hold-buffers`. The top's thinnest setup path has +0.018 ns. The kit's extra DRC rules and its density rules
