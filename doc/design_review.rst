@@ -219,3 +219,18 @@ Two faults came up while the specification was written, and two more when the te
      - The fetch after ``rst_n`` is repeated until one is accepted.
      - bench run reset_sweep, with ``rst_n`` at 13 offsets into a fetch
      - passes
+   * - OWN-5
+     - medium
+     - The test modes clock ``clk``, ``pclk`` and ``tck`` in phase. The core clock, balanced against the partitions,
+       reached the top's registers about 0.5 ns after the much smaller ``pclk`` and ``tck`` trees, so every path from
+       those clocks into ``clk`` missed hold, and the repair took 4.7% of the top's cell area in hold buffers.
+     - Buffers at the roots of ``pclk`` and ``tck`` bring their registers to the core clock's mean arrival.
+     - sign-off slack in ``shift`` and ``capture`` at the fast corner, the flat timing and the hold-buffer check (run T4)
+     - passes; the top's hold buffers are 2.07% of its area, over the 2% limit
+   * - OWN-6
+     - medium
+     - With the reset bypass of the test modes, ``rst_n`` reaches the partitions' registers through their pins, which the
+       partition's timing view does not time. The top took 5.1 of the 10 ns, where the partitions may take 8.
+     - The flow holds the top's branch to the partitions' ``rst_n`` pins to 2 ns.
+     - flat timing in ``shift`` and ``capture`` at the slow corner (run T4)
+     - passes
