@@ -148,6 +148,10 @@ four-state run of both final netlists after reset sees no unknown on ``ain_ready
 macros in the sign-off's gate simulation of the final netlists: bench run ``mbist`` passes in ``gatesim`` of R5 (the
 partition's final netlist in all four places) and of T4 (the top's final netlist).
 
+The mutants that survive R5 (the pair counter's bit 8 stuck at 0, the accumulator's flush flag without reset) and T4
+(``u_mix.done_seen_low[1]`` inverted, a partition synchronizer's first stage stuck at 1, ``u_mix.clearing`` stuck at 0)
+are those of the first bench record, where each is shown not to reach the ports.
+
 Not run or open
 ---------------
 
@@ -158,3 +162,18 @@ Not run or open
   are read about 0.7 to 1 ns slower at sign-off than in the flow.
 * The top's detailed route leaves one ring (a net's wire looping through one cell's pin), which the flow lists and does not
   stop on; sign-off's routing and lvs pass with it.
+
+From a clean checkout
+---------------------
+
+At commit f471388, in a clean clone after its CI run, ``make signoff`` rebuilt nothing (the clone's flow had given both
+GDS files byte for byte as above) and ran the whole sign-off at both levels, then the own checks (35 minutes)::
+
+    SIGNOFF PASS erg_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS erg: 31 passed; not applicable: frozen, rebuilt, faults
+    own checks failed: hold-buffers
+    scan shift passed: 20 chains at 50 MHz, test_mode and scan_en high
+    failed: own-checks
+
+The run record check passed at both levels against ``runs/signoff.csv``. Every self-test failed on its bad input as it
+must, the equivalence proofs and the four-state run passed, and the target ended with the one listed miss.
